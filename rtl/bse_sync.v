@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module bse_sync (
+  input  clk,
+  input  d,
+  output q
+);
+
+  reg stage1;
+  reg stage2;
+
+  // Sample twice, no reset
+  always @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule

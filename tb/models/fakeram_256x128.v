@@ -1,0 +1,25 @@
+// SRAM model, 256 words of 128 bits
+
+// A write replaces the whole word. A read during a write returns the old word,
+// and rd_out holds its value while ce_in is low.
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // Read and write on the rising edge
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
