@@ -1,0 +1,737 @@
+Morehead-BSE block selector: specification
+==========================================
+
+The block selector ``bse`` sits beside one attention engine. For every
+128-token query block (a row) it scores each key block of the row by the
+antidiagonal dot product of their summaries, turns the scores into base-2
+softmax weights, sorts the weights and sends the indices of the fewest key
+blocks whose weights reach a set fraction of the row total. It is one flat
+ASAP7 block with a 1.2 GHz core clock (833 ps), about 50,000 placed cells and
+eight SRAM macros. A 100 MHz register ring, asynchronous to the core, carries
+its settings.
+
+This document is the specification. The ports, handshakes and resets are
+specified in *Morehead-BSE block selector: interface*, and the findings of
+the reviews of the plan are in *Morehead-BSE block selector: design review*.
+The bit-exact reference model is ``model/bse_model.py``. Where this text and the
+model differ, the model is wrong and both are corrected.
+
+
+Operation
+---------
+
+A row consists of one query summary and ``row_len`` key summaries (key
+blocks). Each summary holds eight stride-8 residue classes of 128 FP8 E4M3
+values. You send the query summary on the 128-bit query port (64 beats) and
+the key blocks on the 512-bit key port (16 beats each). The query summary
+can be sent ahead, since the block holds two of them.
+
+For each key block the scorer forms the 1,024 products of the antidiagonal
+pairing and adds them exactly. The sum is shifted right by ``out_shift`` and
+saturated to a 32-bit estimate, which is written into an estimate buffer.
+When the row is complete, the softmax unit finds the row maximum and turns
+every estimate into a 22-bit weight, and sums the weights into the row
+total. The sorter orders the (weight, index) records by descending weight,
+and the threshold unit sends indices on the 48-bit index port until the
+running sum of the sent weights reaches ``threshold``/65,536 of the total.
+The last index of a row carries ``last``.
+
+A row takes its settings (``row_len``, ``threshold``, ``out_shift``) from the
+core's working settings at the edge that accepts its first key beat, and keeps
+them to its end.
+
+
+Data formats
+------------
+
+Every format below is bit-exact. The reference model implements each one and
+the testbench compares every index beat against it.
+
+FP8 E4M3
+~~~~~~~~
+
+A byte is ``{s, e[3:0], m[2:0]}`` with bias 7, subnormals and no infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field values
+     - Significand ``M`` (4 bits)
+     - Exponent ``E``
+     - Value
+   * - ``e = 0``
+     - ``m``
+     - 1
+     - ``(-1)^s * M * 2^(E-10)``
+   * - ``1 <= e <= 15``, not NaN
+     - ``8 + m``
+     - ``e``
+     - ``(-1)^s * M * 2^(E-10)``
+   * - ``e = 15``, ``m = 7`` (0x7F, 0xFF)
+     - NaN
+     -
+     - contributes 0, no flag is kept
+
+Corner values: 0x01 is the smallest subnormal (2^-9), 0x08 the smallest
+normal (2^-6), 0x38 is 1.0 and 0x7E the largest finite value (448).
+
+Summaries and beats
+~~~~~~~~~~~~~~~~~~~
+
+A summary is written ``x[r][e]`` with residue ``r`` = 0..7 and element
+``e`` = 0..127.
+
+* Key block: 16 beats of ``key_data[511:0]``. Beat ``b`` carries residue
+  ``b/2``, elements ``64*(b%2)`` to ``64*(b%2)+63``. Element ``e`` is at
+  bits ``[8*(e%64)+7 : 8*(e%64)]``, so lane ``i`` takes bits ``[8i+7:8i]``.
+* Query summary: 64 beats of ``qry_data[127:0]``. Beat ``j`` is bits
+  ``[128*(j%4)+127 : 128*(j%4)]`` of query word ``j/4``. Word ``w`` holds
+  residue ``w/2``, elements ``64*(w%2)`` to ``64*(w%2)+63``, in the key
+  beat's byte order.
+* Pairing: key beat ``b`` meets query word ``2*(7 - b/2) + b%2`` lane by lane,
+  so residue ``r`` of the query pairs with residue ``7 - r`` of the key.
+
+Products and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The product of a query byte and a key byte is the integer
+
+``P = (-1)^(sa^sb) * (Ma*Mb) << (Ea+Eb-2)``
+
+with LSB 2^-18 (value ``P * 2^-18``). ``P`` is 0 when either byte is NaN.
+The largest magnitude is 196 * 2^28 (0x7E times 0x7E), below 2^36, so a
+product is 37 bits in two's complement.
+
+The accumulator is the signed 48-bit sum of the 1,024 products of one key
+block, ``sum over r, e of q[r][e] * k[7-r][e]``. Its magnitude is at most
+1,024 * 196 * 2^28, below 2^46, so it cannot overflow.
+
+Estimate
+~~~~~~~~
+
+``estimate = sat32(acc >>> s)`` with ``s = min(out_shift, 16)``. The shift
+is arithmetic (it rounds towards minus infinity, so -1 stays -1), and
+``sat32`` clamps to the range -2^31 to 2^31-1. Because the accumulator stays
+below 2^46 in magnitude, an estimate can saturate only for ``s`` below 15.
+
+Weights
+~~~~~~~
+
+The row maximum is the signed maximum of the row's estimates. For each
+estimate, ``x = row_max - estimate`` is an unsigned number below 2^33, read
+with 8 fraction bits. The weight is 0 when ``x >= 5632`` (22 * 256).
+Otherwise, with ``n = x[12:8]`` (0 to 21), ``i = x[7:4]`` and ``r = x[3:0]``:
+
+``v = T[i] - (((T[i] - T[i+1]) * r) >> 4)``
+
+``w = v >> (n + 1)``
+
+The table holds ``T[i] = floor(2^22 * 2^(-i/16) + 0.5)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``i``
+     - ``T[i]``
+     - ``i``
+     - ``T[i]``
+     - ``i``
+     - ``T[i]``
+   * - 0
+     - 4,194,304
+     - 6
+     - 3,234,251
+     - 12
+     - 2,493,948
+   * - 1
+     - 4,016,479
+     - 7
+     - 3,097,129
+     - 13
+     - 2,388,213
+   * - 2
+     - 3,846,194
+     - 8
+     - 2,965,821
+     - 14
+     - 2,286,960
+   * - 3
+     - 3,683,128
+     - 9
+     - 2,840,080
+     - 15
+     - 2,190,001
+   * - 4
+     - 3,526,975
+     - 10
+     - 2,719,670
+     - 16
+     - 2,097,152
+   * - 5
+     - 3,377,443
+     - 11
+     - 2,604,365
+     -
+     -
+
+The weight is 22 bits wide. Values the unit tests of the model check by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``x``
+     - 0
+     - 1
+     - 16
+     - 255
+     - 256
+     - 5376
+     - 5631
+     - 5632
+   * - weight
+     - 2,097,152
+     - 2,091,595
+     - 2,008,239
+     - 1,051,478
+     - 1,048,576
+     - 1
+     - 0
+     - 0
+
+The row total is the unsigned 32-bit sum of the row's weights. It is at most
+1,024 * 2^21 = 2^31, and at least 2^21 because the maximum has weight 2^21.
+
+Selection and stop rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The records (weight, key index) of a row are ordered by weight, descending,
+with ties going to the lower index. The block emits them in that order.
+After emitting record ``k`` it stops if
+
+``(running_sum_k << 16) >= threshold * total``
+
+where ``running_sum_k`` includes record ``k`` and the compare is 48 bits
+wide. The stopping record carries ``last = 1``. Every row emits at least one
+index, and thresholds 0 and 1 emit exactly one. The running sum reaches the
+total at the last record of nonzero weight, so a record of weight 0 is never
+emitted.
+
+Index beat
+~~~~~~~~~~
+
+``idx_data[47:0] = {row_seq[14:0], last, weight[21:0], key_index[9:0]}``.
+``row_seq`` is the number of rows started since the core reset ended, modulo
+2^15, so the first row is 0.
+
+Settings word
+~~~~~~~~~~~~~
+
+The settings word is 31 bits wide and is shifted into the ring LSB first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+     - Reset value
+   * - ``[9:0]``
+     - ``row_len``
+     - key blocks in a row, 0 means 1,024
+     - 0 (1,024)
+   * - ``[25:10]``
+     - ``threshold``
+     - stop fraction, in units of 2^-16 of the row total
+     - 0xE666
+   * - ``[30:26]``
+     - ``out_shift``
+     - right shift of the accumulator, values above 16 act as 16
+     - 0
+
+The reset word is 0x03999800.
+
+
+Units and pipeline
+------------------
+
+All units except the ring run on ``clk``. Module names are those of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Query tile buffer
+     - ``bse_qbuf``
+     - pairs A and B of 64x256 SRAMs, 512-bit staging register
+   * - Scorer
+     - ``bse_scorer``, ``bse_lane``, ``bse_cluster``, ``bse_tree_center``, ``bse_acc``
+     - LANES multiply lanes, reduction tree in 8 clusters and one central stage, 48-bit accumulator
+   * - Estimate store
+     - ``bse_estore``
+     - two 256x128 SRAMs (E0, E1), staging word, two row descriptors
+   * - Softmax
+     - ``bse_softmax``, ``bse_exp2``
+     - row maximum, four exponent units, row total
+   * - Sorter
+     - ``bse_sorter``
+     - sorting network for runs of 8, two-way merge over two 256x128 SRAMs (S0, S1)
+   * - Threshold
+     - ``bse_thresh``
+     - pipelined ``threshold * total``, running sum, stop compare, skid buffer
+   * - Settings
+     - ``bse_ring`` (ring domain), ``bse_cfg``
+     - shift register, ``latest``, holding register, request and acknowledge, working settings
+
+Scorer cycle budget
+~~~~~~~~~~~~~~~~~~~
+
+At LANES = 64 a key beat is consumed in one cycle, so an estimate takes 16
+cycles and a row of 1,024 key blocks takes 16,384 cycles. Let t0 be the
+``clk`` edge that accepts the last key beat of an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register stage
+   * - t0
+     - last key beat accepted into the lane input registers
+   * - t0+1
+     - significand products and exponent sums
+   * - t0+2
+     - products aligned to 37-bit two's complement
+   * - t0+3
+     - cluster carry-save sums (8 clusters of LANES/8 lanes)
+   * - t0+4
+     - central carry-save stage
+   * - t0+5
+     - carry-propagate sum of the beat
+   * - t0+6
+     - 48-bit accumulator
+   * - t0+7
+     - shifted and saturated estimate, staging word
+   * - t0+8
+     - estimate SRAM write edge
+
+The requirement is a write at most 9 cycles after the last key operand
+enters, so 64 lanes leave one cycle of margin. At LANES = 32 a key beat is
+consumed over two cycles and the last estimate is written at t0+9, exactly at
+the bound. No stage may then be added.
+
+Every beat carries a row tag (buffer select, first and last estimate of the
+row) from t0+1 to t0+8. The shift stage, the estimate address and the running
+row maximum follow the tag. The scorer latches ``out_shift`` at a row's first
+key beat, so a row whose last estimates are still in the pipeline is never
+shifted with the next row's setting.
+
+Query buffer hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+Each query pair holds one summary in 16 of its 64 words (no shallower 256-bit
+macro exists in the kit). Four query beats are assembled into a 512-bit word
+and written in one access. One pair is current, the one that the next or the
+active row reads. The other pair is loaded from the port. If the current pair
+is empty, it is loaded first.
+
+A pair's ``full`` flag is set when its word 15 is written. When the active
+row's last key beat has been read, the current pair becomes free and the
+other pair becomes current. A row can start only when its pair is full,
+because its first key beat (residue 0) already needs query words 14 and 15.
+The scorer reads only a full pair and the port writes only a pair that is not
+full, so a pair is never loaded while it is read.
+
+Estimate buffer hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row ``n`` is written into buffer ``n mod 2``. A 128-bit staging register
+holds the four estimates of the current word, and the whole word is written at
+every estimate, so each estimate is in its SRAM within the budget above.
+Word ``k`` holds estimates ``4k`` to ``4k+3``, estimate ``4k+j`` at bits
+``[32j+31:32j]``. Slots of the last word beyond ``row_len`` hold stale data,
+which the selection treats as absent.
+
+Each buffer has a row descriptor ``{row_max[31:0], row_len[9:0],
+threshold[15:0], row_seq[14:0]}``, written with the row's last estimate.
+The scorer starts a row only when buffer ``n mod 2`` is free. The selection
+takes the buffers in turn (0, 1, 0 and so on), and frees one as soon as the
+softmax unit has read all its words. The scorer then owns it again.
+
+Three rows can be live at once: row ``n`` in the sorter and threshold unit,
+row ``n+1`` finished in the other buffer, and row ``n+2`` being scored into
+the buffer that row ``n`` has just freed. Row ``n+2`` rewrites the descriptor
+of that buffer with its last estimate while row ``n`` may still be sorted. For
+this reason the selection copies ``row_max``, ``row_len``, ``threshold`` and
+``row_seq`` into registers of its own when it starts a row, and uses only that
+copy until the row's last index has left.
+
+Sorter buffer hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+One row is in the selection at a time. The softmax unit reads one estimate
+word (four estimates) a cycle, and a sorting network over two words writes
+runs of 8 records into S0. Merge passes read both runs of a merge from one
+SRAM, through prefetch buffers, and write the other, one record a cycle, with
+a one-cycle compare of the run heads. S0 and S1 alternate, so no SRAM is read
+and written in one cycle. Runs grow from 8 to 512 records in six written
+passes. The last pass streams straight into the threshold unit. A row shorter
+than a power-of-two multiple of 8 is padded with records of weight 0 and
+index at least ``row_len``, which sort after every real record and are never
+emitted. The next row enters the selection only after the previous row's last
+pass has finished.
+
+Selection cycle budget at ``row_len`` 1,024 with ``idx_ready`` high (hand
+count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - softmax read and runs of 8
+     - 256
+   * - six merge passes written
+     - 6,144
+   * - last pass streamed
+     - 1,024
+   * - pipeline stages
+     - about 26
+   * - total, last estimate to last index
+     - about 7,450 (limit 9,000)
+
+Scoring a row of 1,024 takes 16,384 cycles, so at full rate the selection
+never holds up the scorer. The testbench measures the port-visible latency,
+from the last key beat of a row to its last index, against 9,009 cycles.
+
+
+Settings crossing
+-----------------
+
+The ring runs on ``ring_clk`` with ``ring_rst``, the synchronized
+``ring_rst_n``. It also sees ``core_rst_r``, ``rst_n`` synchronized by its own
+two-flop synchronizer in the ring domain. Synchronizer flops have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Reset by
+     - Behaviour
+   * - ``sr[30:0]``
+     - ring
+     - ``ring_rst``, to the reset word
+     - with ``ring_shift``: ``sr <= {ring_in, sr[30:1]}``; ``ring_out = sr[0]``
+   * - ``latest[30:0]``
+     - ring
+     - ``ring_rst``, to the reset word
+     - with ``ring_update``: ``latest <= sr`` (the value before a shift at the same edge)
+   * - ``fresh``
+     - ring
+     - ``ring_rst``, to 0
+     - set by ``ring_update``, cleared when a transfer starts
+   * - ``hold[30:0]``
+     - ring
+     - none
+     - loaded from ``latest`` when a transfer starts
+   * - ``req``
+     - ring
+     - ``core_rst_r``, to 0
+     - set when a transfer starts, cleared when the synchronized acknowledge is seen
+   * - working settings
+     - core
+     - ``rst``, to the reset word
+     - loaded from ``hold`` when the synchronized request is seen
+   * - ``ack``, ``loaded``
+     - core
+     - ``rst``, to 0
+     - set with the working settings. ``ack`` falls after the request falls
+
+A transfer starts at a ``ring_clk`` edge where ``req``, the synchronized
+acknowledge, ``ring_rst`` and ``core_rst_r`` are all 0 and either ``fresh``
+is set or the synchronized ``loaded`` is 0. The ring then loads ``hold`` from
+``latest``, sets ``req`` and clears ``fresh``. A ``ring_update`` at the same
+edge sets ``fresh`` again, so the new word follows in a second transfer. The
+core copies ``hold`` without synchronizers, because ``hold`` is stable while
+the request is high. The acknowledge returns through a synchronizer, and the
+ring clears ``req`` when it sees it (also during a ring reset).
+
+The consequences are:
+
+* The last word written to ``latest`` before a transfer starts is the one
+  sent. Intermediate updates may never reach the core.
+* A ring reset never cuts a transfer in half, since ``hold`` and ``req`` are
+  not touched by it. A ring reset alone leaves the core's working settings
+  as they are.
+* A core reset clears ``loaded``. The ring drops a pending request while the
+  core is in reset and, once both are running, sends ``latest`` again.
+* ``key_ready`` stays low until ``loaded`` is set, so the first row after a
+  core reset runs on the ring's settings.
+
+The timing bounds of this crossing (reset lengths, the reset-to-ready time,
+the first ring edge after a ring reset and the worst-case landing of an
+update) are given in the interface document.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: key and query ports,
+query SRAMs, lane clusters, the central tree stage and accumulator, the
+estimate SRAMs, the selection logic, and the sorter SRAMs beside the index
+port. The figures in this section are from a hand count and the
+kit's LEF unless a run is named. They are fixed at RTL freeze from the first
+placed netlist.
+
+Outline
+~~~~~~~
+
+The die is about 157 um wide and 253 um tall (1.6 to 1, about 39,700 um2),
+sized for 48% starting utilization. Starting utilization counts the standard
+cells of the netlist as it is first placed (scan flops, clock gates and tap
+cells included) plus the macros, over the core area. Synthesis maps to scan
+flops and inserts clock gates from its first run, so the count is right
+before the outline is frozen. With a core of about 155 by 250 um the macros
+take 11,842 um2 and about 6,760 um2 remain for standard cells (hand count).
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Instance
+     - Kit macro
+     - Size (um, kit LEF)
+     - Place
+     - Pins face
+   * - QA0
+     - ``u_qbuf.u_sram_a0.u_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - west edge, top
+     - east (flipped)
+   * - QB0
+     - ``u_qbuf.u_sram_b0.u_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - west edge, below QA0
+     - east (flipped)
+   * - QB1
+     - ``u_qbuf.u_sram_b1.u_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - west edge, below the middle gap
+     - east (flipped)
+   * - QA1
+     - ``u_qbuf.u_sram_a1.u_ram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - west edge, bottom
+     - east (flipped)
+   * - E0
+     - ``u_estore.u_sram_e0.u_ram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - about 0.65 of the width, top
+     - east (flipped)
+   * - E1
+     - ``u_estore.u_sram_e1.u_ram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - about 0.65 of the width, bottom
+     - east (flipped)
+   * - S0
+     - ``u_sorter.u_sram_s0.u_ram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - east edge, top
+     - west
+   * - S1
+     - ``u_sorter.u_sram_s1.u_ram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - east edge, bottom
+     - west
+
+The low half of each query pair (bits 255:0, QA0 and QB0) feeds lanes 0 to
+31 in the north half, and the high half (QA1 and QB1) feeds lanes 32 to 63
+in the south half. The lane clusters stand in 2 columns by 4 rows east of the
+query SRAMs, each at the height of its key pins and SRAM bits. The central
+tree stage and the accumulator are at mid-height, east of the clusters, and
+reach the estimate SRAMs through the gap between E0 and E1. The selection
+column (softmax, sorter control, threshold and the store's read side) lies
+between the estimate and the sorter SRAMs. The ring domain logic sits at the
+south edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer and order
+   * - ``key_data[255:0]``
+     - west, north half
+     - M6 where an SRAM lies behind the pin, ordered to match lanes 0 to 31
+   * - ``key_data[511:256]``
+     - west, south half
+     - M6 where an SRAM lies behind the pin, ordered to match lanes 32 to 63
+   * - ``key_valid``, ``key_ready``, ``qry_*``, ``clk``, ``rst_n``
+     - west, middle gap
+     - M4 or M6
+   * - ``idx_valid``, ``idx_ready``, ``idx_data[47:0]``
+     - east, between S0 and S1
+     - M4 or M6
+   * - ``ring_*``, ``scan_*``
+     - south
+     - M5
+
+The query SRAMs block M1 to M4, so the key pins in front of them escape on
+M6. The 512 key wires take about 17.5% of the M6 tracks over the 187 um of the
+query SRAM column (64 nm pitch, hand count).
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+M7 is vertical with a 64 nm pitch (kit technology LEF), about 2,450 tracks
+across the die. Every third track of the M7 grid is reserved for the
+accelerator's network bus passing overhead, about 818 tracks. The floorplan
+script places a one-track routing blockage on each reserved track. The two
+thirds kept must show zero global-route overflow. The abstract LEF that is
+handed to the top level must obstruct the M7 tracks that the block may use and
+leave the reserved tracks open, and no power strap or via pad of the block may
+lie on a reserved track.
+
+Power grid
+~~~~~~~~~~
+
+The standard cell rows have M1 and M2 rails. The mesh is on M8 (horizontal)
+and M9 (vertical). M9 carries the block's supply pins. Via stacks connect the
+mesh to the rails, and M5 straps over each SRAM reach its M4 supply pins.
+Further straps on M5 to M7 are added only where the drop needs them, and they
+keep off the reserved M7 tracks. The limit is a static drop of 2% per rail
+(12.6 mV at 0.63 V) at the SS corner, with 3 mW per SRAM macro. A
+hand estimate gives below 1 mV on the rails at a 10 um M9 strap pitch. It
+is replaced by the figure of the sign-off IR check when that has run.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` root is at the core centre. One tree drives the registers and the
+SRAM clock pins, routed on M5 and M6 with a non-default rule. Clock gates
+(``bse_icg``) sit per lane cluster, central tree stage, accumulator, estimate
+store, softmax, sorter and threshold unit, and on the wide registers of the
+ring and the settings. Every gate is enabled while its domain's reset is
+asserted, so the registers behind it take the synchronous reset. The test
+enable of every gate is ``scan_en``. ``ring_clk`` has a small tree at the
+south edge. There is no asynchronous flop: both resets enter two-flop
+synchronizers, and every other register resets synchronously.
+
+
+Scan
+----
+
+Flops are swapped to SDFH scan flops after the floorplan (QN output only, so
+the chains invert) and stitched by location after a first global placement.
+There are about 16 core chains of at most 600 flops (``scan_in[15:0]``,
+``scan_out[15:0]``) and one ring chain (``scan_ring_in``, ``scan_ring_out``).
+Chains do not cross clock domains, so no lock-up latch is needed. No chain
+ends on the first stage of a synchronizer. In the shift mode both ``clk`` and
+``ring_clk`` run at 5 ns (200 MHz) and ``scan_en`` is timed, not held by case
+analysis.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Measured by
+   * - Cells
+     - about 50,000 placed at LANES = 64, including about 1,000 to 1,700 hold delay cells on the 1,608 SRAM input pins. The specification's ceiling is 100,000 cells.
+     - first synthesis, then placement
+   * - Setup at SS, 0.63 V, 100 C
+     - 0 ps after routing; within 42 ps (5% of 833 ps) at placement, with scan flops, clock gates, 5% derates and 25 ps uncertainty
+     - sign-off timing, placement report
+   * - Hold
+     - met at SS and FF with 8 ps uncertainty
+     - sign-off timing
+   * - SLVT
+     - at most 32% of standard cells by count (fill, tap and decap excluded)
+     - own script on the final netlist
+   * - Static IR drop
+     - 2% per rail at SS, 3 mW per SRAM
+     - sign-off IR
+   * - M7
+     - zero global-route overflow on the kept tracks
+     - own script on the global router's report
+   * - Estimate latency
+     - written at most 9 cycles after its last key beat
+     - final-netlist simulation at the estimate SRAM write pins
+   * - Selection latency
+     - last index at most 9,000 cycles after the row's last estimate, ``idx_ready`` high
+     - testbench, 9,009 cycles after the last key beat (FIGURE ``row_latency_cycles``)
+   * - Throughput
+     - one estimate per 1,024/LANES cycles with ``key_valid`` high
+     - testbench FIGURE ``cycles_per_estimate``
+
+The hold cells come from the SRAM input hold at FF: 55 ps of derated macro
+hold plus 8 ps of uncertainty, against 34 to 42 ps of flop clock-to-output
+(hand count).
+
+
+Trial synthesis and lane count
+------------------------------
+
+This section is completed from the first trial synthesis. Until then the
+table holds no figures and LANES stays at 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Standard cells
+     - Cell area (um2)
+     - Starting utilization
+     - Synthesis run
+   * - 64
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+   * - 32
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+
+Lane count decision: not yet taken.
+
+
+Verification
+------------
+
+The reference model (``model/bse_model.py``) is bit-exact at the ports. Its
+unit tests (``python3 -m unittest`` in ``model/``) check the corner values
+worked by hand. ``model/gen_cases.py`` writes the test cases in
+``tests/cases/`` and, with ``--check``, fails when the committed cases differ
+from a fresh run. The self-checking testbench drives the ports with random
+valid and ready patterns, compares every index beat with the cases or with
+its own scoreboard for full rows of 1,024 key blocks, and measures the
+latencies and the throughput.
+
+
+Review findings
+---------------
+
+The findings of the design review of the plan and of a second review of the
+plan, their fixes and the tests that cover them are listed in
+*Morehead-BSE block selector: design review*, beside this document.
