@@ -34,12 +34,13 @@
   ],
   "bench": {
     "top": "bse_tb",
-    "files": ["tb/bse_tb.sv"],
+    "files": ["tb/bse_tb_model.sv", "tb/bse_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=core_reset", "+test=ring_reset", "+test=min_reset", "+test=back_to_back", "+test=long_short"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bse_model.py",
