@@ -1,0 +1,119 @@
+# bse placement
+
+source flow/settings.tcl
+set_thread_count $thread_count
+source flow/libraries.tcl
+source flow/utilization.tcl
+
+# Read the floorplan and constraints
+read_db $::env(RESULTS_DIR)/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Bar cells
+# Fractional-drive cells stay barred as in synthesis, and repairs keep the scan flops and clock gates as they are.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# Place for wire length
+# This placement only gives the flops their places for stitching.
+global_placement -density $place_density
+
+# Stitch the scan chains
+source flow/scan_stitch.tcl
+global_connect
+
+# Check the constraints
+# An unconstrained endpoint, an unclocked register or a loop stops the flow. An endpoint that only the
+# reset ports reach counts as constrained: the SDC bounds those ports by a maximum delay alone, which
+# check_setup does not count.
+set setup_report $::env(RESULTS_DIR)/2_place_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+set report [open $setup_report]
+set findings {}
+set section ""
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+    set pin [string trim $line]
+    if {$pin eq ""} continue
+    if {$section eq "unconstrained endpoints" || $section eq "unconstrained endpoint"} {
+        set sources {}
+        foreach source [all_fanin -to [get_pins $pin] -startpoints_only] {
+            lappend sources [get_full_name $source]
+        }
+        set sources [lsort -unique $sources]
+        if {[llength $sources] > 0 && [llength [lsearch -all -inline -not -regexp $sources $reset_ports]] == 0} {
+            puts "place: $pin is reached only from [join $sources { }], bounded by a maximum delay"
+            continue
+        }
+    }
+    lappend findings "$section: $pin"
+}
+close $report
+if {[llength $findings] > 0} {
+    puts [join $findings "\n"]
+    error "check_setup found [llength $findings] gaps in the constraints"
+}
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and fanout
+# scan_en reaches every scan flop and clock gate, so this step builds its buffer tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# Check the supply
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report timing
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $::env(RESULTS_DIR)/2_place_paths.rpt
+report_checks -path_delay max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/2_place_electrical.rpt
+
+# Report the scan enable tree
+# Walk from the scan_en port through buffers and count them and the scan enable pins they reach.
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set tree_buffers 0
+set enable_pins 0
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            incr tree_buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        } else {
+            incr enable_pins
+        }
+    }
+}
+puts "place: scan_en reaches $enable_pins pins through $tree_buffers buffers"
+
+# Report utilization and cells
+report_block_usage place
+
+# Save
+write_db $::env(RESULTS_DIR)/2_place.odb
+write_def $::env(RESULTS_DIR)/2_place.def
+write_verilog $::env(RESULTS_DIR)/2_place.v
+write_sdc $::env(RESULTS_DIR)/2_place.sdc

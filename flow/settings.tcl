@@ -1,0 +1,66 @@
+# bse physical settings
+
+# Threads
+# The flow runs with eight threads, its share of the machine, unless make passes another count.
+set thread_count 8
+if {[info exists ::env(NUM_CORES)]} {
+    set thread_count $::env(NUM_CORES)
+}
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set lib_corner SS
+
+# Outline
+# The die is 1.6 times as tall as it is wide, sized for 48% starting utilization of the netlist as it is
+# first placed (scan flops, clock gates, taps and macros). flow/die_size.tcl derives these numbers.
+set target_utilization 0.48
+set aspect_ratio 1.6
+set die_width 158.976
+set die_height 254.340
+set core_margin 2.160
+
+# Macros
+# Fractions of the core give the estimate column; the query and sorter columns sit on the core edges.
+set estimate_column_x 0.65
+set macro_halo 3.0
+set macro_row_halo_y 1.08
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set pin_layer_behind_macro M6
+set pin_layer_open M4
+set pin_layer_vertical M5
+set groute_adjustment 0.25
+
+# M7 reservation
+# Every third M7 track, counted from the first track of the die, carries the network bus overhead.
+set m7_reserved_phase 0
+set m7_reserved_period 3
+
+# Power grid
+set rail_width 0.018
+set rail_strap_width 0.120
+set mesh_width 1.600
+set mesh_pitch 10.752
+set m8_pitch 10.800
+set sram_strap_width 0.120
+set sram_strap_pitch 3.072
+
+# Placement
+set place_density 0.60
+set max_placed_utilization 0.56
+set setup_margin 0
+set reset_ports {^(rst_n|ring_rst_n)$}
+set hold_margin 0
+
+# Scan
+set core_chains 16
+set max_chain_length 600
