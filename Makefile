@@ -1,0 +1,105 @@
+# bse build
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bse.v
+PNR_DIR = $(BUILD)/pnr
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+SIGNOFF_CONFIG = signoff/bse.toml
+MODEL_FILES = $(wildcard tb/models/*.v)
+
+# Lane count, empty for the RTL's own
+LANES =
+
+.DELETE_ON_ERROR:
+.PHONY: all rtl-lint model cases bench synth early eqcheck eqcheck-synth signoff-ci ci signoff FORCE
+
+all: synth
+
+include tools/tools.mk
+
+# Read a field of design.json, lists as words
+design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+RTL_FILES = $(call design,["files"])
+BENCH_TOP = $(call design,["bench"]["top"])
+BENCH_FILES = $(call design,["bench"]["files"])
+PERIOD_NS = $(call design,["clocks"][0]["period_ns"])
+BENCH_TIMESCALE = $(call design,["bench"]["timescale"])
+
+# Record the hash of a stage's inputs and command; the file changes only when they do
+# Stages depend on these files, so they redo on a change of content and never on dates alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(3)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Layouts that the flow leaves, unless its make include names others
+PLACED_DEF ?= $(PNR_DIR)/bse_place.def
+PLACED_NETLIST ?= $(PNR_DIR)/bse_place.v
+FINAL_DEF ?= $(PNR_DIR)/bse_final.def
+FINAL_GDS ?= $(PNR_DIR)/bse_final.gds
+
+# Physical flow stages
+-include flow/flow.mk
+
+# Lint the RTL
+rtl-lint:
+	$(LINT) --top-module bse $(RTL_FILES) $(MODEL_FILES)
+
+# Test the reference model
+model:
+	python3 -m unittest discover -s model -p 'test_*.py' -v
+
+# Write the test cases again and compare them with the committed ones
+cases:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r tests/cases $(BUILD)/cases
+
+# Run every bench run of design.json in the simulator
+bench:
+	rm -rf $(BUILD)/sim && mkdir -p $(BUILD)/sim
+	$(VERILATOR) --timescale $(BENCH_TIMESCALE) --Mdir $(BUILD)/sim --top-module $(BENCH_TOP) -o bench \
+	    $(BENCH_FILES) $(RTL_FILES) $(MODEL_FILES) > $(BUILD)/sim/build.log 2>&1 || { tail -n 30 $(BUILD)/sim/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt
+	while read -r words; do \
+	    echo "bench run: $$words"; \
+	    $(BUILD)/sim/bench $$words +period_ns=$(PERIOD_NS) > $(BUILD)/sim/run.log 2>&1; \
+	    tail -n 3 $(BUILD)/sim/run.log; \
+	    tail -n 1 $(BUILD)/sim/run.log | grep -qx 'BENCH PASS' || exit 1; \
+	done < $(BUILD)/sim/runs.txt
+
+# Synthesize
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+
+# Prove a netlist equal to the RTL
+eqcheck: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove,$(PLACED_NETLIST),$(BUILD)/eqcheck/placed)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call prove,$(SYNTH_NETLIST),$(BUILD)/eqcheck/synth)
+
+# Hold the constraints and taps of the placed design to the specification
+early: $(PLACED_DEF)
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# Check the lock, design.json and the bench
+signoff-ci:
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# Everything that CI runs
+ci: check-tools signoff-ci place eqcheck early check-floorplan
+
+# Whole sign-off, outside CI
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
