@@ -21,8 +21,8 @@ module bse #(
   input          ring_in,
   output         ring_out,
   input          scan_en,
-  input  [15:0]  scan_in,
-  output [15:0]  scan_out,
+  input  [17:0]  scan_in,
+  output [17:0]  scan_out,
   input          scan_ring_in,
   output         scan_ring_out
 );
@@ -263,7 +263,7 @@ module bse #(
   );
 
   // Scan chains are stitched after placement
-  assign scan_out      = 16'd0;
+  assign scan_out      = 18'd0;
   assign scan_ring_out = 1'b0;
 
 endmodule

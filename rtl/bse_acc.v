@@ -30,9 +30,11 @@ module bse_acc #(
   wire               done;
   wire [47:0]        extended;
   wire [47:0]        acc_sum;
+  wire [30:0]        low_window;
+  wire [30:0]        high_window;
   wire [31:0]        shifted;
   wire [15:0]        sign_match;
-  wire [16:0]        top_match;
+  wire [15:0]        top_match;
   wire               in_range;
   wire [31:0]        estimate;
   wire               estimate_larger;
@@ -44,6 +46,8 @@ module bse_acc #(
   reg                buffer_reg;
   reg  [9:0]         index_reg;
   reg  [4:0]         shift_reg;
+  reg  [3:0]         shift_low_reg;
+  reg  [3:0]         shift_high_reg;
   reg  [47:0]        acc_reg;
   reg                write_reg;
   reg                write_buffer_reg;
@@ -69,6 +73,8 @@ module bse_acc #(
       buffer_reg <= buffer;
       index_reg <= index;
       shift_reg <= buffer ? shift1 : shift0;
+      shift_low_reg <= buffer ? shift1[3:0] : shift0[3:0];
+      shift_high_reg <= buffer ? shift1[3:0] : shift0[3:0];
     end
   end
 
@@ -88,9 +94,13 @@ module bse_acc #(
     acc_reg <= first_beat ? extended : acc_sum;
   end
 
-  // Shift by the row's own setting, taken with the tag
+  // Shift by the row's own setting (0 to 16), taken with the tag.
+  // Each half of the result has its own copy of the shift's low bits, to halve their fan-out.
   assign done = valid_reg & last_beat_reg;
-  assign shifted = acc_reg[{1'b0, shift_reg} +: 32];
+  assign low_window = acc_reg[30:0] >> shift_low_reg;
+  assign high_window = acc_reg[46:16] >> shift_high_reg;
+  assign shifted[15:0] = shift_reg[4] ? acc_reg[31:16] : low_window[15:0];
+  assign shifted[31:16] = shift_reg[4] ? acc_reg[47:32] : high_window[15:0];
 
   // Check the bits that the shift keeps above bit 31, in parallel with the shift
   genvar bit_index;
@@ -106,10 +116,8 @@ module bse_acc #(
     end
   endgenerate
 
-  assign top_match[16] = 1'b1;
-
-  // Saturate to 32 bits
-  assign in_range = top_match[shift_reg];
+  // Saturate to 32 bits; a shift by 16 keeps no bit above bit 31
+  assign in_range = shift_reg[4] | top_match[shift_reg[3:0]];
   assign estimate = in_range ? shifted : {acc_reg[47], {31{~acc_reg[47]}}};
 
   // Stage the estimate into its slot of the word

@@ -11,7 +11,7 @@ module bse_cluster #(
   input              lane_valid,
   input              product_valid,
   input              aligned_valid,
-  input              phase,
+  input  [8/LANES-1:0] element_select,
   input  [63:0]      key_bytes,
   input  [63:0]      query_bytes,
   output [WIDTH-1:0] sum,
@@ -71,7 +71,7 @@ module bse_cluster #(
         .clk_key     (clk_key),
         .clk_product (clk_product),
         .clk_aligned (clk_aligned),
-        .phase       (phase),
+        .element_select (element_select),
         .key_in      (key_bytes[8*ELEMENTS*lane +: 8*ELEMENTS]),
         .query_in    (query_bytes[8*ELEMENTS*lane +: 8*ELEMENTS]),
         .aligned     (aligned[37*lane +: 37])

@@ -6,7 +6,7 @@ module bse_lane #(
   input                     clk_key,
   input                     clk_product,
   input                     clk_aligned,
-  input                     phase,
+  input  [ELEMENTS-1:0]     element_select,
   input  [8*ELEMENTS-1:0]   key_in,
   input  [8*ELEMENTS-1:0]   query_in,
   output [36:0]             aligned
@@ -20,13 +20,15 @@ module bse_lane #(
   reg  [36:0]            aligned_reg;
 
   wire [10*ELEMENTS-1:0] key_decoded;
-  wire [9:0]  key_element;
-  wire [7:0]  query_byte;
+  reg  [9:0]  key_element;
+  reg  [7:0]  query_byte;
   wire        key_nan;
   wire        key_hidden;
   wire        query_hidden;
   wire [3:0]  key_significand;
-  wire [6:0]  partial_product;
+  wire [5:0]  key_triple;
+  reg  [5:0]  low_multiple;
+  reg  [5:0]  high_multiple;
   wire [3:0]  key_exponent;
   wire [3:0]  query_exponent;
   wire [4:0]  shift;
@@ -49,16 +51,19 @@ module bse_lane #(
     key_reg <= key_decoded;
   end
 
-  // Select the element of this cycle
-  generate
-    if (ELEMENTS == 2) begin : gen_two_elements
-      assign key_element = phase ? key_reg[19:10] : key_reg[9:0];
-      assign query_byte = phase ? query_in[15:8] : query_in[7:0];
-    end else begin : gen_one_element
-      assign key_element = key_reg;
-      assign query_byte = query_in;
+  // Select the element of this cycle (one-hot)
+  integer index;
+
+  always @(*) begin
+    key_element = 10'd0;
+    query_byte = 8'd0;
+    for (index = 0; index < ELEMENTS; index = index + 1) begin
+      if (element_select[index]) begin
+        key_element = key_element | key_reg[10*index +: 10];
+        query_byte = query_byte | query_in[8*index +: 8];
+      end
     end
-  endgenerate
+  end
 
   // Decode both operands
   assign key_nan = key_element[9];
@@ -68,14 +73,29 @@ module bse_lane #(
   assign key_exponent = key_hidden ? key_element[6:3] : 4'd1;
   assign query_exponent = query_hidden ? query_byte[6:3] : 4'd1;
 
-  // Multiply significands; the query's hidden bit joins last, since it waits for the exponent
-  assign partial_product = key_significand * query_byte[2:0];
+  // Multiply significands: the early key gives its multiples, the late query bit pairs select them
+  assign key_triple = {2'd0, key_significand} + {1'b0, key_significand, 1'b0};
+
+  always @(*) begin
+    case (query_byte[1:0])
+      2'd0:    low_multiple = 6'd0;
+      2'd1:    low_multiple = {2'd0, key_significand};
+      2'd2:    low_multiple = {1'b0, key_significand, 1'b0};
+      default: low_multiple = key_triple;
+    endcase
+    case ({query_hidden, query_byte[2]})
+      2'd0:    high_multiple = 6'd0;
+      2'd1:    high_multiple = {2'd0, key_significand};
+      2'd2:    high_multiple = {1'b0, key_significand, 1'b0};
+      default: high_multiple = key_triple;
+    endcase
+  end
 
   // Add exponents
   assign shift = {1'b0, key_exponent} + {1'b0, query_exponent} - 5'd2;
 
   always @(posedge clk_product) begin
-    product_reg <= partial_product + (query_hidden ? {1'b0, key_significand, 3'd0} : 8'd0);
+    product_reg <= {2'd0, low_multiple} + {high_multiple, 2'd0};
     nan_reg <= key_nan | (query_byte[6:0] == 7'h7f);
     shift_reg <= shift;
     sign_reg <= key_element[7] ^ query_byte[7];

@@ -39,7 +39,7 @@ module bse_qbuf (
   reg          write_reg;
   reg          write_pair;
   reg  [3:0]   write_word;
-  reg          read_pair;
+  reg  [31:0]  read_pair;
 
   // Query handshake
   assign accept = qry_valid & qry_ready_reg;
@@ -147,13 +147,21 @@ module bse_qbuf (
     .rdata (rdata_b1)
   );
 
-  // Select the pair that was read
+  // Select the pair that was read, with one copy of the select for each byte lane of a half-word.
+  // The copies always hold the same value; they split a select that would otherwise drive every lane.
   always @(posedge clk) begin
     if (q_rd_en)
-      read_pair <= current;
+      read_pair <= {32{current}};
   end
 
-  assign q_rd_data = read_pair ? {rdata_b1, rdata_b0} : {rdata_a1, rdata_a0};
+  genvar part;
+  generate
+    for (part = 0; part < 32; part = part + 1) begin : gen_part
+      assign q_rd_data[8*part +: 8] = read_pair[part] ? rdata_b0[8*part +: 8] : rdata_a0[8*part +: 8];
+      assign q_rd_data[256+8*part +: 8] = read_pair[part] ? rdata_b1[8*part +: 8] : rdata_a1[8*part +: 8];
+    end
+  endgenerate
+
   assign qry_ready = qry_ready_reg;
   assign q_full = full[current];
 

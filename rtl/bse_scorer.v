@@ -61,7 +61,7 @@ module bse_scorer #(
   wire                          key_ready_next;
   wire [4:0]                    clamped_shift;
   wire                          lane_valid;
-  wire                          phase;
+  wire [64/LANES-1:0]           element_select;
   wire [TAG-1:0]                lane_tag;
   wire [TAG-1:0]                acc_tag;
   wire [CLUSTERS*CLUSTER_WIDTH-1:0] cluster_sum;
@@ -192,7 +192,7 @@ module bse_scorer #(
   generate
     if (LANES == 64) begin : gen_whole_beat
       assign lane_valid = beat_valid;
-      assign phase = 1'b0;
+      assign element_select = 1'b1;
       assign lane_tag = {first_beat, last_beat, first_estimate, last_estimate, beat_buffer, beat_index};
     end else begin : gen_half_beat
       reg second_half;
@@ -205,7 +205,7 @@ module bse_scorer #(
       end
 
       assign lane_valid = beat_valid | second_half;
-      assign phase = second_half;
+      assign element_select = {second_half, ~second_half};
       assign lane_tag = {first_beat & ~second_half, last_beat & second_half, first_estimate, last_estimate, beat_buffer, beat_index};
     end
   endgenerate
@@ -239,7 +239,7 @@ module bse_scorer #(
         .lane_valid    (lane_valid),
         .product_valid (valid_pipe[0]),
         .aligned_valid (valid_pipe[1]),
-        .phase         (phase),
+        .element_select (element_select),
         .key_bytes     (key_data[64*cluster +: 64]),
         .query_bytes   (q_rd_data[64*cluster +: 64]),
         .sum           (cluster_sum[CLUSTER_WIDTH*cluster +: CLUSTER_WIDTH]),

@@ -28,6 +28,7 @@ module bse_softmax (
     reg        busy;
     reg        setup;
     reg [31:0] row_max;
+    reg [32:0] weight_limit;
     reg [9:0]  row_len;
 
     // Read issue
@@ -51,11 +52,11 @@ module bse_softmax (
 
     // Distance stage and exponent stages
     reg        distance_valid;
-    reg [1:0]  exponent_valid;
+    reg [2:0]  exponent_valid;
     reg [7:0]  distance_word;
-    reg [7:0]  exponent_word [0:2];
+    reg [7:0]  exponent_word [0:3];
     reg        distance_last;
-    reg [2:0]  exponent_last;
+    reg [3:0]  exponent_last;
     reg [12:0] distance [0:3];
     reg [3:0]  saturate;
     wire       rec_last;
@@ -68,7 +69,7 @@ module bse_softmax (
     wire        pipe_clk;
     wire [9:0]  length_minus_one;
     wire [21:0] weight [0:3];
-    wire [32:0] difference [0:3];
+    wire [12:0] difference [0:3];
     wire [3:0]  slot_mask;
     wire        start;
 
@@ -78,7 +79,7 @@ module bse_softmax (
     // Gate the data pipeline while no word is in flight
     bse_icg u_gate_pipe (
         .clk     (clk),
-        .enable  (data_valid | distance_valid | exponent_valid[0] | exponent_valid[1] | rst),
+        .enable  (data_valid | distance_valid | (exponent_valid != 3'd0) | rst),
         .scan_en (scan_en),
         .gclk    (pipe_clk)
     );
@@ -106,6 +107,12 @@ module bse_softmax (
             row_threshold <= rd_threshold;
             row_seq <= rd_row_seq;
         end
+    end
+
+    // Find the highest estimate whose weight is 0
+    always @(posedge clk) begin
+        if (setup)
+            weight_limit <= {row_max[31], row_max} - 33'd5632;
     end
 
     // Size the row: pad to 8 * 2^p records
@@ -198,15 +205,17 @@ module bse_softmax (
         data_last <= issue_last;
     end
 
-    // Distance from the row maximum; absent slots give weight 0
+    // Distance from the row maximum; absent slots give weight 0.
+    // An estimate never exceeds the row maximum, so a distance of 5632 or more is an estimate at or below
+    // the maximum less 5632, which a compare finds without waiting for the subtraction.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-            assign difference[lane] = {row_max[31], row_max} - {rd_data[32*lane+31], rd_data[32*lane+31:32*lane]};
+            assign difference[lane] = row_max[12:0] - rd_data[32*lane+12:32*lane];
 
             always @(posedge pipe_clk) begin
-                distance[lane] <= difference[lane][12:0];
-                saturate[lane] <= ~data_mask[lane] | (difference[lane][32:13] != 20'd0) | (difference[lane][12:8] >= 5'd22);
+                distance[lane] <= difference[lane];
+                saturate[lane] <= ~data_mask[lane] | ($signed({rd_data[32*lane+31], rd_data[32*lane+31:32*lane]}) <= $signed(weight_limit));
             end
 
             bse_exp2 u_exp2 (
@@ -218,7 +227,7 @@ module bse_softmax (
 
             wire [1:0] slot = lane;
 
-            assign rec_data[32*lane+31:32*lane] = {weight[lane], exponent_word[2], slot};
+            assign rec_data[32*lane+31:32*lane] = {weight[lane], exponent_word[3], slot};
         end
     endgenerate
 
@@ -229,20 +238,21 @@ module bse_softmax (
         exponent_word[0] <= distance_word;
         exponent_word[1] <= exponent_word[0];
         exponent_word[2] <= exponent_word[1];
-        exponent_last <= {exponent_last[1:0], distance_last};
+        exponent_word[3] <= exponent_word[2];
+        exponent_last <= {exponent_last[2:0], distance_last};
     end
 
-    assign rec_last = exponent_last[2];
+    assign rec_last = exponent_last[3];
 
     always @(posedge clk) begin
         if (rst) begin
             distance_valid <= 1'b0;
-            exponent_valid <= 2'd0;
+            exponent_valid <= 3'd0;
             rec_valid <= 1'b0;
         end else begin
             distance_valid <= data_valid;
-            exponent_valid <= {exponent_valid[0], distance_valid};
-            rec_valid <= exponent_valid[1];
+            exponent_valid <= {exponent_valid[1:0], distance_valid};
+            rec_valid <= exponent_valid[2];
         end
     end
 

@@ -138,9 +138,12 @@ module bse_sorter (
         end
     end
 
-    // Set up each pass: run length, source memory, last pass
+    // Set up each pass: run length, source memory, last pass.
+    // The source memory is reset, since it steers the memory pins even while no row is sorted.
     always @(posedge clk) begin
-        if (row_start) begin
+        if (rst) begin
+            source <= 1'b0;
+        end else if (row_start) begin
             pass <= 3'd0;
             final_pass <= 1'b0;
         end else if (preload) begin

@@ -29,8 +29,8 @@ module bse_tb;
   logic ring_in;
   wire ring_out;
   logic scan_en;
-  logic [15:0] scan_in;
-  wire [15:0] scan_out;
+  logic [17:0] scan_in;
+  wire [17:0] scan_out;
   logic scan_ring_in;
   wire scan_ring_out;
 
