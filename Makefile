@@ -93,9 +93,9 @@ eqcheck-synth: $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# Check the lock, design.json and the bench
+# Check the lock, design.json, the bench, coverage and mutants
 signoff-ci:
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Everything that CI runs
 ci: check-tools signoff-ci place eqcheck early check-floorplan

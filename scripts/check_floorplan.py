@@ -299,10 +299,11 @@ def main():
     expect(bus("qry_data", 0, 127) + "clk rst_n key_valid key_ready qry_valid qry_ready".split(), "west",
            {"M4", "M6"}, box["b1"][3], box["b0"][1])
     expect(bus("idx_data", 0, 47) + ["idx_valid", "idx_ready"], "east", {"M4", "M6"}, box["s1"][3], box["s0"][1])
-    expect(bus("scan_in", 0, 15) + bus("scan_out", 0, 15) + "ring_clk ring_rst_n ring_shift ring_update ring_in "
+    core_chains = int(settings["core_chains"])
+    expect(bus("scan_in", 0, core_chains - 1) + bus("scan_out", 0, core_chains - 1) + "ring_clk ring_rst_n ring_shift ring_update ring_in "
            "ring_out scan_en scan_ring_in scan_ring_out".split(), "south", {"M3", "M5", "M7"})
     signal_pins = [name for name, pin in ports.items() if pin["use"] not in ("POWER", "GROUND")]
-    checks.result("pin sides", not faults and len(signal_pins) == 512 + 128 + 48 + 2 * 16 + 17,
+    checks.result("pin sides", not faults and len(signal_pins) == 512 + 128 + 48 + 2 * core_chains + 17,
                   "%d signal pins, %d faults%s" % (len(signal_pins), len(faults),
                                                     (", first: " + faults[0]) if faults else ""))
 
@@ -405,7 +406,7 @@ def main():
     flops = {name for name, part in parts.items() if part["master"].startswith("SDFH")}
     chains = {}
     faults = []
-    for entry, exit_port in [("scan_in[%d]" % index, "scan_out[%d]" % index) for index in range(16)] + \
+    for entry, exit_port in [("scan_in[%d]" % index, "scan_out[%d]" % index) for index in range(int(settings["core_chains"]))] + \
             [("scan_ring_in", "scan_ring_out")]:
         chain = []
         net = pin_net.get(("PIN", entry))
@@ -420,7 +421,7 @@ def main():
             net = pin_net.get((targets[0][0], "QN"))
         chains[entry] = chain
     members = [flop for chain in chains.values() for flop in chain]
-    lengths = [len(chains["scan_in[%d]" % index]) for index in range(16)]
+    lengths = [len(chains["scan_in[%d]" % index]) for index in range(int(settings["core_chains"]))]
     limit = int(settings["max_chain_length"])
     ok = not faults and sorted(members) == sorted(flops) and max(lengths) <= limit
     ok = ok and max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths))
