@@ -18,6 +18,7 @@ LANES =
 all: synth
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Read a field of design.json, lists as words
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -43,6 +44,9 @@ FINAL_GDS ?= $(PNR_DIR)/bse_final.gds
 
 # Physical flow stages
 -include flow/flow.mk
+
+# Own checks
+include scripts/checks.mk
 
 # Lint the RTL
 rtl-lint:

@@ -1,0 +1,47 @@
+# Own checks: SLVT share, scan flush, four-state reset check, latency simulation
+
+# Each check reads the netlist that is there and fails when it is missing; none rebuilds the flow.
+# NETLIST=PATH runs a check on another netlist, such as the final one.
+
+CHECKS_DIR = $(BUILD)/checks
+SLVT_LIMIT_PCT = 32
+ESTIMATE_LATENCY_BOUND = 9
+SELECTION_LATENCY_BOUND = 9000
+CHECK_TIMEOUT_S = 900
+
+# Kit cell models, RVT only, and own SRAM models
+STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS = tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v
+CELL_MODELS = $(addprefix $(STDCELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) \
+    $(SRAM_MODELS)
+RTL_MODELS = $(MODEL_FILES)
+
+.PHONY: slvt-share scan-flush xcheck latency-sim
+
+# SLVT share of the synthesized and placed netlists
+slvt-share:
+	for netlist in $(or $(NETLIST),$(SYNTH_NETLIST) $(PLACED_NETLIST)); do \
+	    python3 scripts/slvt_share.py $$netlist --limit $(SLVT_LIMIT_PCT) || exit 1; \
+	done
+
+# Shift patterns through every scan chain of the placed netlist
+scan-flush:
+	rm -rf $(CHECKS_DIR)/scan_flush
+	python3 scripts/scan_flush.py $(or $(NETLIST),$(PLACED_NETLIST)) --out $(CHECKS_DIR)/scan_flush \
+	    --simulator '$(CHECK_SIM)' --bench tb/scan/scan_flush_tb.sv --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT_S)
+
+# No unknown control output after the resets, in the RTL and the synthesized netlist
+xcheck:
+	rm -rf $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py --netlist $(or $(NETLIST),$(SYNTH_NETLIST)) --out $(CHECKS_DIR)/xcheck \
+	    --simulator '$(CHECK_SIM)' --bench tb/xcheck/xcheck_tb.sv --rtl-models $(RTL_MODELS) \
+	    --cell-models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT_S)
+
+# Both latency bounds, in the RTL and the placed netlist
+latency-sim:
+	rm -rf $(CHECKS_DIR)/latency
+	python3 scripts/latency_sim.py $(or $(NETLIST),$(PLACED_NETLIST)) --out $(CHECKS_DIR)/latency \
+	    --simulator '$(CHECK_SIM)' --bench tb/bse_tb_model.sv tb/latency/latency_tb.sv --rtl-models $(RTL_MODELS) \
+	    --cell-models $(CELL_MODELS) --estimate-bound $(ESTIMATE_LATENCY_BOUND) \
+	    --selection-bound $(SELECTION_LATENCY_BOUND) --timeout $(CHECK_TIMEOUT_S)
