@@ -118,12 +118,12 @@ Ports
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 16
+     - 18
      - ``clk``
      - core scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 18
      - ``clk``
      - core scan chain outputs
    * - ``scan_ring_in``

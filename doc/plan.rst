@@ -638,8 +638,8 @@ Scan
 
 Flops are swapped to SDFH scan flops after the floorplan (QN output only, so
 the chains invert) and stitched by location after a first global placement.
-There are about 16 core chains of at most 600 flops (``scan_in[15:0]``,
-``scan_out[15:0]``) and one ring chain (``scan_ring_in``, ``scan_ring_out``).
+There are 18 core chains of at most 600 flops (``scan_in[17:0]``,
+``scan_out[17:0]``) and one ring chain (``scan_ring_in``, ``scan_ring_out``).
 Chains do not cross clock domains, so no lock-up latch is needed. No chain
 ends on the first stage of a synchronizer. In the shift mode both ``clk`` and
 ``ring_clk`` run at 5 ns (200 MHz) and ``scan_en`` is timed, not held by case
@@ -691,29 +691,35 @@ hold plus 8 ps of uncertainty, against 34 to 42 ps of flop clock-to-output
 Trial synthesis and lane count
 ------------------------------
 
-This section is completed from the first trial synthesis. Until then the
-table holds no figures and LANES stays at 64.
+The lane count was set from a trial synthesis of the whole design at both
+allowed values, at the slow corner with LVT and RVT cells, flops mapped to
+DFFHQNx1 ahead of the scan swap (runs ``trial-64`` and ``trial-32``, commit
+6bca5a5, records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Standard cells
-     - Cell area (um2)
-     - Starting utilization
-     - Synthesis run
+     - Standard cell area (um2)
+     - Flops
+     - Cycles per estimate
    * - 64
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 38,867
+     - 5,908.5
+     - 9,962
+     - 16
    * - 32
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 29,470
+     - 4,598.4
+     - 8,280
+     - 32
 
-Lane count decision: not yet taken.
+The first placement (run ``place-1``) of the 64-lane netlist held 41,087
+standard cells and 4,572 tap and end cells, 45,659 in all, before the clock
+tree and hold repair. At 32 lanes the same additions give about 35,000.
+LANES is therefore 64, the value nearest the planned 50,000 placed cells,
+and it also gives the higher throughput.
 
 
 Verification
