@@ -40,7 +40,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=core_reset", "+test=ring_reset", "+test=min_reset", "+test=back_to_back", "+test=long_short"]
+                 "+test=core_reset", "+test=ring_reset", "+test=min_reset", "+test=back_to_back", "+test=long_short",
+                 "+test=row_lengths"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bse_model.py",

@@ -393,6 +393,21 @@ module bse_tb;
     ring_update = 0;
   endtask
 
+  // Update, then shift two more bits and update again while the first transfer is pending
+  task automatic ring_write_pending(bit [30:0] word);
+    ring_shift_bits({word[28:0], 2'b10}, 31);
+    ring_update = 1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_update = 0;
+    ring_shift_bits(31'({word[30], word[29]}), 2);
+    ring_update = 1;
+    @(posedge ring_clk);
+    update_time = $realtime;
+    @(negedge ring_clk);
+    ring_update = 0;
+  endtask
+
   // Wait for the first permitted ring edge after a ring reset
   task automatic ring_wait_permitted();
     @(negedge ring_clk);
@@ -694,12 +709,13 @@ module bse_tb;
 
   // Ring reset alone in mid-traffic
   task automatic test_ring_reset();
-    bit [30:0] settings [4];
+    bit [30:0] settings [5];
 
     settings[0] = make_settings(40, 16'hC000, 4);
     settings[1] = make_settings(8, 16'h4000, 2);
     settings[2] = make_settings(24, 16'hF000, 5);
     settings[3] = make_settings(12, 16'h2000, 0);
+    settings[4] = make_settings(20, 16'hB000, 3);
     write_settings(settings[0]);
     add_row(settings[0], 0, 0, 5);
     key_rows_allowed = 1;
@@ -739,7 +755,15 @@ module bse_tb;
     wait (key_rows_started == 4);
     write_settings(settings[3]);
     key_rows_allowed = 5;
-    wait_rows(5, "ring reset in mid-traffic");
+
+    // A second update while the first is in transfer; the second value lands
+    add_row(settings[4], 1, 7, 5);
+    wait (key_rows_started == 5);
+    ring_wait_permitted();
+    ring_write_pending(settings[4]);
+    wait_landing();
+    key_rows_allowed = 6;
+    wait_rows(6, "ring reset in mid-traffic, then an update during a transfer");
     ring_wait_permitted();
     ring_shift_bits(settings[0], 31);
   endtask
@@ -924,6 +948,25 @@ module bse_tb;
     wait_rows(5, "long row then short rows");
   endtask
 
+  // A row on each side of every padding boundary (8 * 2^p records), settings changed every row
+  task automatic test_row_lengths();
+    int lengths [$];
+    int threshold;
+
+    for (int length = 1; length <= 33; length++)
+      lengths.push_back(length);
+    for (int size = 64; size <= 512; size *= 2)
+      for (int length = size - 1; length <= size + 1; length++)
+        lengths.push_back(length);
+    foreach (lengths[row]) begin
+      threshold = (row % 3 == 0) ? 16'hFFFF : $urandom_range(16'hFFFF);
+      add_row(make_settings(lengths[row], threshold, $urandom_range(12, 4)), 0, 0, 5);
+    end
+    idx_percent = 90;
+    ring_auto = 1;
+    wait_rows(lengths.size(), "rows at every padding boundary");
+  endtask
+
   // Run the selected test
   initial begin
     test_name = "workload";
@@ -993,6 +1036,7 @@ module bse_tb;
       "min_reset": test_min_reset();
       "back_to_back": test_back_to_back();
       "long_short": test_long_short();
+      "row_lengths": test_row_lengths();
       default: fail({"unknown test ", test_name});
     endcase
 
