@@ -44,6 +44,7 @@ FINAL_GDS ?= $(PNR_DIR)/bse_final.gds
 
 # Physical flow stages
 -include flow/flow.mk
+-include flow/views.mk
 
 # Own checks
 include scripts/checks.mk

@@ -1,6 +1,8 @@
 # bse physical flow stages
 
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS)
+PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+    SHIFT_SDC_FILE=$(SHIFT_SDC)
+PNR_HOOKS = tools/pnr_hooks.tcl
 PNR_TIMEOUT = timeout 3600
 PICTURE_WIDTH = 700
 
@@ -75,3 +77,116 @@ m7-overflow: $(PNR_DIR)/3_groute.odb
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/3_groute.log --guide $(PNR_DIR)/3_groute.guide \
 	    --def $(PNR_DIR)/3_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --map $(PNR_DIR)/3_groute_congestion.png
+
+# Clock tree, repair after it, global and detailed routing, fill and the hand-off views
+ROUTE_COMMON = flow/settings.tcl flow/route_settings.tcl flow/corners.tcl flow/reports.tcl $(PNR_HOOKS)
+CTS_SCRIPTS = $(ROUTE_COMMON) flow/cts.tcl flow/utilization.tcl
+
+.PHONY: cts route-global route shift-hold final clock-report check-reserved-tracks hand-off route-picture
+
+# Clock tree: trees for clk and ring_clk, SRAM clock pins on the register tree, setup and hold repair
+cts: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/2_place.odb $(FUNC_SDC) $(CTS_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sha256
+	$(call pnr_stage,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+	grep -E '^cts: ' $(PNR_DIR)/4_cts.log
+
+GLOBAL_SCRIPTS = $(ROUTE_COMMON) flow/route_global.tcl flow/utilization.tcl
+DETAIL_SCRIPTS = $(ROUTE_COMMON) flow/route_detail.tcl
+FINISH_SCRIPTS = $(ROUTE_COMMON) flow/finish_settings.tcl flow/finish.tcl flow/bumps.tcl flow/utilization.tcl
+PYTHON_KLAYOUT = $(or $(PYTHON_EXE),/opt/eda/bin/python)
+FINAL_NETLIST = $(PNR_DIR)/bse_final.v
+FINAL_LEF = $(PNR_DIR)/bse.lef
+FINAL_SPEF = $(PNR_DIR)/bse_final.spef
+
+# Global route with the M7 reservation, repair on the global routes
+route-global: $(PNR_DIR)/5_groute.odb
+
+$(PNR_DIR)/route_global.sha256: $(PNR_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/4_cts.odb $(FUNC_SDC) $(GLOBAL_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/5_groute.odb: $(PNR_DIR)/route_global.sha256
+	$(call pnr_stage,flow/route_global.tcl,$(PNR_DIR)/5_groute.log)
+	grep -E '^groute' $(PNR_DIR)/5_groute.log
+	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
+	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt --map $(PNR_DIR)/5_groute_congestion.png
+
+# Detailed route with antenna repair, then repair on extracted wires; the global route must show no M7
+# overflow, and the route stage refuses a setup miss beyond its limit
+route: $(PNR_DIR)/6_route.odb
+
+$(PNR_DIR)/route_detail.sha256: $(PNR_DIR)/5_groute.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/5_groute.odb $(FUNC_SDC) $(DETAIL_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/route_detail.sha256
+	$(call pnr_stage,flow/route_detail.tcl,$(PNR_DIR)/6_route.log)
+	grep -E '^droute' $(PNR_DIR)/6_route.log
+
+# Hold repair in the functional and shift modes together, on the routed design
+SHIFT_SCRIPTS = $(ROUTE_COMMON) flow/shift_hold.tcl
+shift-hold: $(PNR_DIR)/6_shift.odb
+
+$(PNR_DIR)/shift_hold.sha256: $(PNR_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SHIFT_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/6_shift.odb: $(PNR_DIR)/shift_hold.sha256
+	$(call pnr_stage,flow/shift_hold.tcl,$(PNR_DIR)/6_shift.log)
+	grep -E '^shift' $(PNR_DIR)/6_shift.log
+
+# Fill, extraction, final netlist, parasitics, abstract and supply analysis
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF) $(FINAL_SPEF)
+
+$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_shift.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_shift.odb $(FUNC_SDC) $(FINISH_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/7_final.odb: $(PNR_DIR)/finish.sha256
+	$(call pnr_stage,flow/finish.tcl,$(PNR_DIR)/7_final.log)
+	grep -E '^final: ([A-Z]|[0-9])' $(PNR_DIR)/7_final.log
+	grep -E 'IR drop|Worstcase voltage|Average' $(PNR_DIR)/7_final.log
+
+$(FINAL_DEF): $(PNR_DIR)/7_final.odb
+	cp $(PNR_DIR)/7_final.def $@
+
+$(FINAL_NETLIST): $(PNR_DIR)/7_final.odb
+	cp $(PNR_DIR)/7_final_logic.v $@
+
+$(FINAL_SPEF): $(PNR_DIR)/7_final.odb
+	cp $(PNR_DIR)/7_final.spef $@
+
+# Abstract view: M7 open on the reserved tracks, supply pins on M9
+$(FINAL_LEF): $(PNR_DIR)/7_final.odb scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --lef $(PNR_DIR)/7_final_raw.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
+	    --out $@
+
+# GDS: the layout's wires with the kit's cell layouts, SRAMs as black boxes
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --top bse --out $@
+
+# Clock insertion and skew by group at SS and FF, on the stage named by CLOCK_STAGE
+CLOCK_STAGE = 4_cts
+CLOCK_PARASITICS = $(if $(filter 7_final,$(CLOCK_STAGE)),extracted,$(if $(filter 5_groute,$(CLOCK_STAGE)),global,placement))
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	for corner in SS FF; do \
+	    REPORT_DB=$(PNR_DIR)/$(CLOCK_STAGE).odb REPORT_CORNER=$$corner REPORT_PARASITICS=$(CLOCK_PARASITICS) \
+	        $(PNR_ENV) $(PNR_TIMEOUT) $(PNR) flow/clock_report.tcl > $(PNR_DIR)/$(CLOCK_STAGE)_clock_$$corner.log 2>&1 \
+	        || { tail -n 20 $(PNR_DIR)/$(CLOCK_STAGE)_clock_$$corner.log; exit 1; }; \
+	    grep '^clock_report:' $(PNR_DIR)/$(CLOCK_STAGE)_clock_$$corner.log; \
+	done
+
+# Supply metal and signal wires off the reserved M7 tracks in the final layout
+check-reserved-tracks: $(FINAL_DEF)
+	python3 scripts/check_reserved_tracks.py --def $(FINAL_DEF) --reserved $(PNR_DIR)/m7_reserved_tracks.txt
+
+# Views for the top-level owner
+hand-off: final check-reserved-tracks
+
+# Picture of the routed layout, drawn by OpenROAD from the final DEF
+route-picture: $(PNR_DIR)/7_final.png
+
+$(PNR_DIR)/7_final.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(PNR_TIMEOUT) openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/7_final_picture.log 2>&1
+	test -s $@

@@ -60,9 +60,9 @@ proc place_sram {role x y orientation} {
 # towards each other, so that both banks of a lane's bits meet at the same height.
 lassign [macro_size [dict get $srams a0]] query_width query_height
 set a0 [place_sram a0 $core_left [expr {$core_top - $query_height - $top_nudge}] MY]
-set b0 [place_sram b0 $core_left [expr {[lindex $a0 1] - $query_height - $nudge}] R180]
+set b0 [place_sram b0 $core_left [expr {[lindex $a0 1] - $query_height - $stack_gap}] R180]
 set a1 [place_sram a1 $core_left [expr {$core_bottom + $nudge}] R180]
-set b1 [place_sram b1 $core_left [expr {[lindex $a1 3] + $nudge}] MY]
+set b1 [place_sram b1 $core_left [expr {[lindex $a1 3] + $stack_gap}] MY]
 
 # Place the estimate SRAMs in a column, pins facing east
 # E0 sits at the top and E1 at the bottom, with their read ports towards the central gap.

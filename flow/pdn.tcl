@@ -31,6 +31,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 # Pitches and the gap between a VSS and a VDD strap are whole periods of the reservation.
 set period [expr {$m7_reserved_period * $m7_pitch}]
 foreach {name value} [list mesh_pitch $mesh_pitch half_mesh_pitch [expr {$mesh_pitch / 2}] \
+        rail_strap_pitch $rail_strap_pitch half_rail_strap_pitch [expr {$rail_strap_pitch / 2}] \
         sram_strap_pitch $sram_strap_pitch half_sram_strap_pitch [expr {$sram_strap_pitch / 2}]] {
     set periods [expr {$value / $period}]
     if {abs($periods - round($periods)) > 1e-6} {
@@ -46,11 +47,11 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
 # Draw the rail straps
-# Narrow M5 straps under each M9 strap take the rails up to the M8 mesh; no strap is drawn on M6 or M7.
-# The offset of a vertical strap here places its centre.
+# Narrow M5 straps, four pairs under each M9 strap pair, take the rails up to the M8 mesh; no strap is
+# drawn on M6 or M7. The offset of a vertical strap here places its centre.
 set strap_centre [kept_track_at_or_after [expr {$core_left + 2.0 + $mesh_width / 2}]]
-add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -pitch $mesh_pitch \
-    -spacing [expr {$mesh_pitch / 2 - $rail_strap_width}] -offset [expr {$strap_centre - $core_left}]
+add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -pitch $rail_strap_pitch \
+    -spacing [expr {$rail_strap_pitch / 2 - $rail_strap_width}] -offset [expr {$strap_centre - $core_left}]
 
 # Draw the mesh
 # M8 runs horizontally and M9 vertically over the M5 straps, VSS first; M9 carries the block's supply pins.
@@ -61,10 +62,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
 
 # Join the layers
 # The stacks from M5 to M8 are one cut wide and land on the kept M7 track under the strap centre.
-# Cuts above M6 keep the spacing of the kit's rules.
+# Cuts above M6 keep the spacing of the kit's rules. Five rows of cuts keep the stack's M6 pad under the
+# layer's largest width across its direction (640 nm); a stack as tall as the M8 strap breaks it.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M7} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows $stack_rows -ongrid {M7} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap each SRAM on M5
@@ -82,7 +84,8 @@ foreach inst [$block getInsts] {
         -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}] \
         -offset [expr {$strap_centre - $left}]
     add_pdn_connect -grid $grid_name -layers {M4 M5}
-    add_pdn_connect -grid $grid_name -layers {M5 M8} -max_columns 1 -ongrid {M7} -cut_pitch 0.114
+    add_pdn_connect -grid $grid_name -layers {M5 M8} -max_columns 1 -max_rows $stack_rows -ongrid {M7} \
+        -cut_pitch 0.114
 }
 
 # Build the grid

@@ -58,6 +58,10 @@ if {[llength $findings] > 0} {
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that no outside load or driver meets the logic.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # scan_en reaches every scan flop and clock gate, so this step builds its buffer tree.
 estimate_parasitics -placement

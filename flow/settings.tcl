@@ -31,6 +31,10 @@ set estimate_column_x 0.65
 set macro_halo 3.0
 set macro_row_halo_y 1.08
 
+# Stacked SRAMs keep 72 nm between their M4 obstructions, the spacing of wide M4. The gap asked for allows
+# for the snap of up to one M4 pitch towards the neighbour.
+set stack_gap 0.120
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -47,8 +51,12 @@ set m7_reserved_period 3
 
 # Power grid
 set rail_width 0.018
+# The M5 rail straps stand four pairs to a mesh pitch. With one pair to a mesh pitch the stacks from the
+# rails to M8 dropped 68 mV (11%) over the reduction tree at placement.
 set rail_strap_width 0.120
+set rail_strap_pitch 2.688
 set mesh_width 1.600
+set stack_rows 5
 set mesh_pitch 10.752
 set m8_pitch 10.800
 set sram_strap_width 0.120
@@ -62,5 +70,6 @@ set reset_ports {^(rst_n|ring_rst_n)$}
 set hold_margin 0
 
 # Scan
-set core_chains 16
+# 18 core chains keep each at most 600 flops long with room for growth: 9,859 core flops give 548.
+set core_chains 18
 set max_chain_length 600

@@ -229,6 +229,8 @@ def main():
 
     # Check macro masters, orientation and place
     tolerance = round(0.1 * dbu)
+    # Stacked query SRAMs keep the spacing of wide M4 between them, and stand no further apart than the stack gap
+    stack_low, stack_high = round(0.072 * dbu), round(float(settings["stack_gap"]) * dbu)
     box = {role: entry[2] for role, entry in srams.items()}
     for role, (name, part, (left, bottom, right, top)) in sorted(srams.items()):
         faces_east = ORIENT_PINS_EAST.get(part["orient"])
@@ -240,8 +242,9 @@ def main():
             name, part["master"], um(left), um(bottom), part["orient"], "east" if faces_east else "west"))
     columns = [
         ("query column on the west edge", all(abs(box[r][0] - core[0]) <= tolerance for r in "a0 b0 b1 a1".split())),
-        ("query stack", abs(box["a0"][3] - core[3]) <= tolerance and abs(box["b0"][3] - box["a0"][1]) <= tolerance
-         and abs(box["a1"][1] - core[1]) <= tolerance and abs(box["b1"][1] - box["a1"][3]) <= tolerance),
+        ("query stack", abs(box["a0"][3] - core[3]) <= tolerance and abs(box["a1"][1] - core[1]) <= tolerance
+         and stack_low <= box["a0"][1] - box["b0"][3] <= stack_high
+         and stack_low <= box["b1"][1] - box["a1"][3] <= stack_high),
         ("estimate column", abs((box["e0"][0] + box["e0"][2]) / 2 - core[0] - float(settings["estimate_column_x"])
                                 * (core[2] - core[0])) <= tolerance and box["e0"][0] == box["e1"][0]
          and abs(box["e0"][3] - core[3]) <= tolerance and abs(box["e1"][1] - core[1]) <= tolerance),

@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--map", help="PNG file for the congestion map")
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell size in um")
     parser.add_argument("--scale", type=int, default=2, help="pixels per gcell")
+    parser.add_argument("--all-layers", action="store_true", help="fail on overflow on any layer, not only M7")
     args = parser.parse_args()
 
     rows, tracks = read_log(args.log)
@@ -146,9 +147,14 @@ def main():
         if not (args.guide and args.def_file and args.reserved):
             raise SystemExit("the congestion map needs --guide, --def and --reserved")
         congestion_map(args, args.reserved)
-    overflow = rows["M7"]["overflow"]
-    print("%d passed, %d failed" % (int(overflow == 0), int(overflow != 0)))
-    return 1 if overflow else 0
+    results = [("M7 overflow", rows["M7"]["overflow"])]
+    if args.all_layers:
+        results.append(("total overflow", rows["Total"]["overflow"]))
+    for name, overflow in results:
+        print("check %s: %s, %d" % (name, "pass" if overflow == 0 else "FAIL", overflow))
+    failed = sum(1 for name, overflow in results if overflow)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
