@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slacks at the slow corner (setup)
+and over all corners (hold) in the functional mode unless the column says otherwise; overflow is the
+global router's, on M7 within the kept tracks; DRC counts the markers that the sign-off deck judges.
+Area is the standard-cell area. Each run has its record in this folder.
+
+==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
+Run             Commit    Stage reached     WNS         TNS      Hold WNS         Overflow  DRC    Area (um2)
+==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
+syn-1           9fa2c05   synthesis         -91.0 ps    n/a      n/a              n/a       n/a    5,861.4
+                          (ideal clocks)
+trial-64        6bca5a5   synthesis         -64.5 ps    n/a      n/a              n/a       n/a    5,908.5
+trial-32        6bca5a5   synthesis         -54.7 ps    n/a      n/a              n/a       n/a    4,598.4
+place-1         9fa2c05   global route      +25.8 ps    0        not timed        0         n/a    not read
+signoff-1       6bca5a5   whole sign-off    +20.6 ps    0        +9.7 ps          0         154    7,580.1
+                                                                 (shift -35.5)
+signoff-2       24f38fd   sign-off groups   +12.5 ps    0        +10.7 ps         0         0      7,549.0
+                                                                 (shift -5.1)
+==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
+
+Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
+``signoff-2.rst``, ``mutants-1.rst``.
