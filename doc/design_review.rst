@@ -6,10 +6,11 @@ failing case worked through the plan. The fixes are part of
 *Morehead-BSE block selector: specification* and
 *Morehead-BSE block selector: interface*. No requirement was eased.
 
-The column "Covered by" names the test or run that shows the fix. "State"
-reads "bench run NAME" once that run passes, and "open" until then. A case
-named there is a set of files in ``tests/cases/`` written by
-``model/gen_cases.py``.
+The column "Covered by" names the test or run that shows the fix, and
+"State" says whether it passes. A bench run is one plusargs entry of the
+self-checking testbench, a case is a set of files in ``tests/cases/``
+written by ``model/gen_cases.py`` (replayed by the bench run ``cases``), and
+a run named ``signoff-N`` or ``place-N`` has its record in ``runs/``.
 
 
 Design review of the plan
@@ -29,62 +30,62 @@ Design review of the plan
      - A ring update lands while a row's last estimates are still in the scorer pipeline, so they are shifted with the next row's ``out_shift`` and the next row's start clears the row maximum.
      - serious
      - ``out_shift`` is latched at the row's first key beat, and a row tag follows every beat through the shift stage, the estimate address and the running maximum.
-     - case ``short_rows``: back-to-back rows, settings changed every row at full key rate, the last estimate usually the row maximum
-     - open
+     - bench run ``back_to_back`` (rows of 40 to 72 blocks at full key rate, shift and ``row_len`` changed every row, the last block the row maximum) and case ``short_rows``
+     - passes; the next row's first beat is taken at t0+2, not t0+1, because ``key_ready`` drops for one cycle at each row boundary
    * - DR-2
      - A row of 1,024 blocks is selected with the settings of the short row after it, or two short rows finish during its sort and overwrite its row maximum.
      - serious
      - A row descriptor per estimate buffer, written with the row's last estimate. The selection reads only the descriptor.
-     - case ``long_then_short``: one row of 256 blocks, then short rows with other thresholds and shifts
-     - open
+     - case ``long_then_short`` and bench run ``long_short`` (a row of 1,024 blocks, then short rows with other thresholds)
+     - passes
    * - DR-3
      - A core reset while an index beat is held by back-pressure leaves the beat in a gated skid buffer that never sees a reset edge, and it is offered again after reset.
      - serious
      - Every clock gate is enabled while its domain's reset is applied. The minimum reset length includes the gate's enable stage.
-     - bench: core reset alone with ``idx_ready`` low and a beat held. Random and four-state starts show no unknown output after the minimum reset
-     - open
+     - bench run ``core_reset`` (core reset alone with ``idx_ready`` low and a beat held); the four-state reset check (``make xcheck``) and the bench in Poppy from random starts
+     - passes
    * - DR-4
      - With sparse ``qry_valid`` and ``key_valid`` always high, a row starts before query words 14 and 15 are written and scores stale words.
      - serious
      - A full flag per query pair. A row starts only when its pair is full, its buffer is free and the settings are loaded.
-     - bench: sparse ``qry_valid`` with ``key_valid`` high from reset
-     - open
+     - bench run ``core_reset`` (sparse ``qry_valid`` with ``key_valid`` high)
+     - passes
    * - DR-5
      - After a core reset alone, row 0 starts on the reset word before the ring's settings are reloaded, and a reload event can be lost when the ring reset ends later.
      - serious
      - A ``loaded`` flag, cleared by the core reset, is sent to the ring as a level request; ``key_ready`` waits for it.
-     - bench: core reset alone with non-default ring settings and ``key_valid`` high at the first cycle. Both resets in each release order.
-     - open
+     - bench runs ``core_reset`` and ``min_reset`` (core reset alone with other ring settings, both resets in each release order)
+     - passes
    * - DR-6
      - An update made while a transfer waits is later copied from a shift register that has moved on, or a ring reset clears the holding register as the core copies it.
      - serious
      - A ``latest`` register loaded at every update feeds the holding register between transfers only. A ring reset leaves a transfer whole.
-     - bench: updates during a long core reset, then shifting on. Each reset at its minimum length in every cycle of a transfer
-     - open
+     - bench run ``min_reset`` (updates during a 200-cycle core reset, each reset at its minimum length stepped through a transfer)
+     - passes
    * - DR-7
      - The die sized from a netlist without scan flops opens at 49.3% instead of 48% once about 7,000 flops become scan flops.
      - serious
      - Synthesis maps to scan flops and inserts clock gates from the first run. The die is about 157 x 253 um.
-     - floorplan stage utilization report on the outline frozen at RTL freeze
-     - open
+     - floorplan stage utilization on the frozen outline
+     - see the specification's outline section
    * - DR-8
      - Key pins in front of the query SRAMs can escape only on M6, and 512 wires take 17.5% of its tracks there.
      - minor
      - Key pins on M6 where an SRAM lies behind them.
-     - pin placement report and the global-route congestion map at the west edge
-     - open
+     - floorplan check (key pins on M6 behind the SRAMs) and global-route overflow, runs ``place-1`` and ``signoff-2``
+     - passes: M6 overflow 4 in ``place-1``, 0 in ``signoff-2``
    * - DR-9
      - Hold into the SRAMs at FF needs about 1,000 to 1,700 delay cells that the cell budget left out.
      - minor
      - The delay cells are part of the cell budget.
-     - hold repair cell count at placement and after the clock tree
-     - open
+     - hold repair cell count, runs ``place-1`` (0 of 1,608 SRAM input pins miss hold before the tree) and ``signoff-2`` (2,620 hold cells after the tree)
+     - passes
    * - DR-10
      - At 32 lanes the last estimate is written at t0+9, exactly at the bound, so one added stage breaks it.
      - minor
      - No stage may be added at 32 lanes.
-     - bench FIGURE of the estimate latency at the chosen lane count
-     - open
+     - no committed test: the bench may not override LANES. A unit bench outside the repository measured t0+9 at 32 lanes; the gate-level latency check measures t0+8 at the chosen 64 lanes
+     - open at 32 lanes; LANES is 64
 
 
 Second review of the plan
@@ -104,29 +105,29 @@ Second review of the plan
      - Three rows are live with two descriptors: while row ``n`` is still sorted, row ``n+2`` finishes in the buffer row ``n`` has freed and rewrites the descriptor the sorter and threshold unit still read.
      - serious
      - Fixed. The selection copies the descriptor into its own registers when it starts a row and uses only the copy.
-     - case ``long_then_short``: short rows finish while the long row is sorted
-     - open
+     - case ``long_then_short`` and bench run ``long_short``: short rows are scored while the long row is sorted
+     - passes
    * - 2-2
      - A request that survives a ring reset loads the core with random or stale settings: a request flop that powers up at 1, or a core reset alone while transfer A is pending and B is then written to ``latest``.
      - serious
      - Fixed. The core reset, synchronized into the ring domain, clears the request. After release the ring reloads the core from ``latest``.
-     - bench: random start with the request at 1, and a core reset alone with a transfer pending and a second update
-     - open
+     - bench run ``min_reset``: a core reset alone with a transfer pending and a second update, and resets from random starts in Poppy
+     - passes
    * - 2-3
      - An abstract LEF that obstructs the reserved M7 tracks blocks the network bus that the top level routes over the block.
      - serious
-     - Open until the abstract LEF is written. The abstract obstructs the M7 tracks the block may use and leaves the reserved tracks open. Power straps and via pads stay off the reserved tracks.
-     - check of the abstract LEF against the reserved track grid
-     - open
+     - Fixed. The abstract obstructs the M7 tracks the block may use and leaves the reserved tracks open. Power straps and via pads stay off the reserved tracks.
+     - ``scripts/check_abstract_tracks.py`` on the abstract LEF (run by ``make views``) and ``scripts/check_reserved_tracks.py`` on the final layout
+     - passes: 828 reserved tracks open, 1,656 used tracks obstructed
    * - 2-4
      - With no bound from ``ring_update`` to the landing of the settings, you cannot tell which row first uses a new ``row_len``, and a wrong guess misaligns every later row.
      - serious
      - Fixed. The landing is bounded by 10 ``ring_clk`` periods plus 8 ``clk`` cycles after the update edge, and you withhold the next row's first key beat until then.
-     - bench: ``row_len`` changed by the ring between rows, first key beat at the bound
-     - open
+     - every bench run that changes settings waits the landing bound before the next row's first key beat; bench run ``ring_reset`` writes a second value while a transfer is pending
+     - passes
    * - 2-5
      - Bits shifted into the ring in the first edges after a ring reset are silently lost.
      - serious
      - Fixed. The 4th ``ring_clk`` edge after ``ring_rst_n`` rises is the first permitted ring edge, and ``ring_shift`` and ``ring_update`` stay 0 before it.
-     - bench: a word shifted from the 4th edge after a ring reset reaches the core whole
-     - open
+     - bench run ``ring_reset``: a word shifted from the 4th edge after a ring reset reaches the core whole
+     - passes
