@@ -13,7 +13,7 @@ MODEL_FILES = $(wildcard tb/models/*.v)
 LANES =
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint model cases bench synth early eqcheck eqcheck-synth signoff-ci ci signoff FORCE
+.PHONY: all rtl-lint model cases bench synth early eqcheck eqcheck-synth signoff-ci ci own-checks signoff FORCE
 
 all: synth
 
@@ -105,6 +105,18 @@ signoff-ci:
 # Everything that CI runs
 ci: check-tools signoff-ci place eqcheck early check-floorplan
 
-# Whole sign-off, outside CI
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
+# The project's own checks on the final layout
+own-checks: final
+	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check-floorplan check-reserved-tracks
+	python3 scripts/m7_overflow.py --all-layers --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
+	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
+	    --map $(PNR_DIR)/5_groute_congestion.png
+	$(MAKE) clock-report CLOCK_STAGE=4_cts
+
+# Whole sign-off, outside CI, after the hand-off views and the own checks
+# Four jobs keep the whole run within the machine's memory.
+SIGNOFF_FULL_THREADS = 4
+
+signoff: own-checks views
+	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full

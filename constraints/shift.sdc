@@ -76,9 +76,19 @@ set_false_path -hold -from $reset_inputs
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, so the functional crossings keep their bound of one core period and lose
-# hold. The bound starts at registers: scan_en, with 2 ns outside, is timed into both domains at the common
-# 5 ns period instead.
+# hold. The bound starts at registers, so it leaves scan_en, with 2 ns outside, to each domain's own clock.
 set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_max_delay 833 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
+
+# Scan enable between the domains
+# scan_en is referenced to each domain's own clock as well, and hold at a domain's scan enable pins is checked from
+# its own clock. From the other clock it would be checked against that clock's mean arrival, about 100 ps away from
+# the registers' own, and the clocks are asynchronous, so hold from there is taken off. Setup stays as the bound.
+# Only scan_en reaches the SE pins, so the pins name these paths alone.
+set core_scan_enables [get_pins -of_objects [all_registers -clock clk -cells] -filter "lib_pin_name == SE"]
+set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
+set_false_path -hold -from [get_clocks clk] -to $ring_scan_enables
+# Take off hold from ring_clk at the core's scan enable pins for the same reason; the core checks it from clk.
+set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_enables

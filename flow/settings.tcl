@@ -21,8 +21,8 @@ set lib_corner SS
 # first placed (scan flops, clock gates, taps and macros). flow/die_size.tcl derives these numbers.
 set target_utilization 0.48
 set aspect_ratio 1.6
-set die_width 158.976
-set die_height 254.340
+set die_width 159.192
+set die_height 254.880
 set core_margin 2.160
 
 # Macros
@@ -58,7 +58,9 @@ set rail_strap_pitch 2.688
 set mesh_width 1.600
 set stack_rows 5
 set mesh_pitch 10.752
-set m8_pitch 10.800
+# M8 pairs stand at half the M9 pitch, which doubles the stacks from the rail and SRAM straps up to M8.
+# With one pair to an M9 pitch the query SRAMs' VSS pins dropped 14.6 mV (2.32%) at sign-off.
+set m8_pitch 5.400
 set sram_strap_width 0.120
 set sram_strap_pitch 3.072
 

@@ -72,8 +72,9 @@ def main():
         return finish(checks)
 
     # Every third track from the first one
+    # A track counts only where its wire fits inside the die, as in the flow's track grid.
     first = reserved[0]
-    tracks = [first + index * pitch for index in range(int((die[0] - first) / pitch + 1e-6) + 1)]
+    tracks = [first + index * pitch for index in range(int((die[0] - width / 2 - first) / pitch + 1e-6) + 1)]
     expected = tracks[::RESERVED_PERIOD]
     checks.result("reserved tracks every third", len(expected) == len(reserved) and
                   all(abs(a - b) < 1e-4 for a, b in zip(expected, reserved)),
