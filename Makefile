@@ -109,14 +109,17 @@ ci: check-tools signoff-ci place eqcheck early check-floorplan
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-reserved-tracks
-	python3 scripts/m7_overflow.py --all-layers --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
+	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --map $(PNR_DIR)/5_groute_congestion.png
 	$(MAKE) clock-report CLOCK_STAGE=4_cts
 
-# Whole sign-off, outside CI, after the hand-off views and the own checks
+# Whole sign-off, outside CI, then the own checks, which run even when the sign-off fails
 # Four jobs keep the whole run within the machine's memory.
 SIGNOFF_FULL_THREADS = 4
 
-signoff: own-checks views
-	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

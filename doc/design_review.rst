@@ -66,8 +66,8 @@ Design review of the plan
      - The die sized from a netlist without scan flops opens at 49.3% instead of 48% once about 7,000 flops become scan flops.
      - serious
      - Synthesis maps to scan flops and inserts clock gates from the first run. The die is about 157 x 253 um.
-     - floorplan stage utilization on the frozen outline
-     - see the specification's outline section
+     - floorplan stage utilization on the outline frozen at RTL freeze (159.192 x 254.880 um), run ``signoff-3``
+     - passes: 47.96% at the floorplan
    * - DR-8
      - Key pins in front of the query SRAMs can escape only on M6, and 512 wires take 17.5% of its tracks there.
      - minor

@@ -1,8 +1,9 @@
 Morehead-BSE block selector: integration
 ========================================
 
-The block selector ``bse`` is one flat, hardened ASAP7 block of 158.976 um by
-254.340 um with eight SRAM macros inside. It runs on the core clock ``clk``
+The block selector ``bse`` is one flat, hardened ASAP7 block of 159.192 um by
+254.880 um, an outline frozen with the RTL. It holds 50,860 placed standard
+cells (signoff-4) and eight SRAM macros. It runs on the core clock ``clk``
 (833 ps) and on the settings ring clock ``ring_clk`` (10 ns, asynchronous to
 ``clk``). The chip carries sixteen copies, one beside each attention engine.
 The tensor engine abuts its west edge, the gather engine takes indices from its
@@ -10,6 +11,12 @@ east edge, and the settings ring and scan run along its south edge. This
 document tells you what you receive, how the block connects to your top
 level, and which figures you can rely on. Port behaviour is specified in
 "Morehead-BSE block selector: interface".
+
+Each figure names the run that gave it. A run named ``signoff-N`` is a whole
+sign-off run and has its record in ``runs/``. The figures of the abstract, the
+timing views and the flow's own checks are from the final stage that
+signoff-3 and signoff-4 judged, as ``make views`` and ``make own-checks`` read
+it.
 
 What you receive
 ----------------
@@ -66,42 +73,46 @@ edge.
    * - west
      - ``key_data[511:0]``
      - M6
-     - y = 2.384 to 251.984
+     - y = 2.384 to 252.560
    * - west
      - ``qry_data[127:0]``
      - M4
-     - y = 97.116 to 157.212
+     - y = 97.116 to 157.788
    * - west
      - ``qry_ready``, ``qry_valid``, ``rst_n``, ``clk``, ``key_ready``, ``key_valid``
      - M6
-     - y = 125.520 to 128.848, in that order from the south
+     - y = 125.776 to 129.104, in that order from the south
    * - east
      - ``idx_data[47:0]``, ``idx_ready``, ``idx_valid``
      - M4
-     - y = 87.996 to 166.332
+     - y = 87.996 to 166.908
    * - south
      - ``scan_in[17:0]``, ``scan_out[17:0]``
      - M5
-     - x = 38.652 to 136.764
+     - x = 38.652 to 136.956
    * - south
      - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``, ``ring_in``, ``ring_out``, ``scan_ring_in``, ``scan_ring_out``, ``scan_en``
      - M5
-     - x = 62.220 to 67.548, in that order from the west
+     - x = 62.268 to 67.596, in that order from the west
 
 Pin shapes are 0.070 um by 0.032 um on M6, 0.084 um by 0.024 um on M4 and
 0.024 um by 0.084 um on M5, each touching the block's edge. Key pins are on M6
 because the query SRAMs behind them block M1 to M4. Key bits are ordered to
-match the lanes, so ``key_data[255:0]`` lie between y = 158.608 um and
-251.984 um and ``key_data[511:256]`` between y = 2.384 um and 95.696 um. Place the block unrotated (R0) or
-mirrored about the x axis (MX), so that the key and query pins face the tensor
-engine and the reserved M7 tracks keep their positions (see below).
+match the lanes, so ``key_data[255:0]`` lie between y = 159.184 um and
+252.560 um and ``key_data[511:256]`` between y = 2.384 um and 95.696 um.
+Place the block unrotated (R0) or mirrored about the x axis (MX), so that the
+key and query pins face the tensor engine and the reserved M7 tracks keep
+their positions (see below).
 
 Supply and power grid
 ---------------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are
-vertical straps on M9, 1.600 um wide, running from y = 2.151 um to
-y = 252.189 um.
+vertical straps on M9, 1.600 um wide. The ``VDD`` straps run from
+y = 2.151 um to y = 252.729 um and the ``VSS`` straps from y = 2.151 um to
+y = 253.360 um. The block drew 71.7 mW at SS on the testbench's sustained
+workload, 51.1 mW of it in the SRAMs (signoff-4, its power check). That figure
+is an estimate, because the SRAM power is only what their models state.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +128,14 @@ y = 252.189 um.
      - x = 5.072 + 10.752 k, k = 0 to 14 (last at 155.600)
 
 Inside the block, M1 and M2 rails are joined by M5 straps (0.120 um, four
-pairs under each M9 pair) to a horizontal M8 mesh (1.600 um straps at a
-10.800 um pitch) and the vertical M9 mesh that carries the pins. The stacks
-between M5 and M8 are one cut wide and stand on kept M7 tracks, so no supply
-metal lies on a reserved M7 track. Each SRAM has M5 straps of its own over
-its M4 supply stripes.
+pairs under each M9 pair) to a horizontal M8 mesh and the vertical M9 mesh
+that carries the pins. The M8 straps are 1.600 um wide, and those of each net
+repeat every 5.400 um, about half the M9 pitch, so that twice as many stacks
+rise from the M5 straps to M8. The final stage has 47 ``VSS`` straps on M8 at
+y = 4.160 + 5.400 k um (k = 0 to 46) and 46 ``VDD`` straps at
+y = 6.860 + 5.400 k um (k = 0 to 45). The stacks between M5 and M8 are one
+cut wide and stand on kept M7 tracks, so no supply metal lies on a reserved
+M7 track. Each SRAM has M5 straps of its own over its M4 supply stripes.
 
 The abstract obstructs the whole of M8 and every part of M9 that is not a
 supply pin. Your top connects to the block on M9 only, in one of two ways:
@@ -150,11 +164,11 @@ vertically, at a pitch of 0.064 um with 0.032 um wires.
    * - Item
      - Value
    * - M7 tracks over the block
-     - 2,484, at x = 0.016 + 0.064 n um
+     - 2,487, at x = 0.016 + 0.064 n um, n = 0 to 2,486 (last at 159.120)
    * - Reserved tracks
-     - 828, at x = 0.016 + 0.192 k um, k = 0 to 827 (last at 158.800)
+     - 829, at x = 0.016 + 0.192 k um, k = 0 to 828 (last at 158.992)
    * - Tracks used by the block
-     - 1,656, the two tracks between each pair of reserved ones
+     - 1,658, the two tracks between each pair of reserved ones and the two east of the last (x = 159.056 and 159.120 um)
 
 The abstract leaves each reserved track open for 0.048 um on either side of
 its centre, so a bus wire on it keeps the layer's 0.032 um spacing to the
@@ -166,9 +180,9 @@ tracks.
 
 Two checks hold the reservation. ``make check-reserved-tracks`` reads the
 final DEF and found no signal or supply shape within 0.048 um of a reserved
-track (16,636 signal and 4,972 supply shapes on M7, final stage). ``make
-views`` reads the abstract and found all 828 reserved tracks open and all
-1,656 used tracks obstructed.
+track (17,381 signal and 10,086 supply shapes on M7). ``make views`` reads the
+abstract and found all 829 reserved tracks open and all 1,658 used tracks
+obstructed.
 
 Clocks and resets
 -----------------
@@ -245,14 +259,37 @@ holds for both directions of a handshake.
 
 Every output of the block is driven from a register, so an output's arc is
 the register's clock-to-output delay plus the clock's insertion delay and the
-wire to the pin. The mean arrival of ``clk`` at the block's 9,867 clock pins
-was 178.9 ps at SS and 101.6 ps at FF, and that of ``ring_clk`` at its 103
-registers 115.4 ps at SS and 64.6 ps at FF (``make clock-report
-CLOCK_STAGE=7_final``). The timing views carry this insertion delay as clock
-tree path arcs on ``clk`` and ``ring_clk``. Balance the top's tree to them, so
-that the block's registers and those of the tensor and gather engines see the
-same edge. Otherwise hold at the key and query inputs fails, because their
-hold arcs at the ``clk`` pin are larger than their setup arcs.
+wire to the pin. The mean arrival of ``clk`` at its 9,859 registers was
+263.0 ps at SS, 192.6 ps at TT and 152.6 ps at FF, and that of ``ring_clk`` at
+its 103 registers 163.6 ps, 123.3 ps and 100.3 ps (signoff-4, its clocks
+check). No ``clk`` register was more than 13.8 ps from that mean at SS,
+against the sign-off's bound of 41.65 ps (5% of the period), and the clock
+skew that the sign-off reports was 22.3 ps.
+
+The timing views carry the insertion delay as clock tree path arcs on ``clk``
+and ``ring_clk``. At a 20 ps input slew the rising edge reaches the registers
+within these bounds (``make views``, from the final stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path, rising edge
+     - SS
+     - TT
+     - FF
+   * - ``clk``, earliest to latest
+     - 247.8 to 283.4 ps
+     - 183.2 to 210.4 ps
+     - 145.0 to 168.3 ps
+   * - ``ring_clk``, earliest to latest
+     - 144.4 to 156.7 ps
+     - 111.0 to 119.6 ps
+     - 91.1 to 98.0 ps
+
+Balance the top's tree to these arcs, so that the block's registers and those
+of the tensor and gather engines see the same edge. Otherwise hold at the key
+and query inputs fails, because their hold arcs at the ``clk`` pin are larger
+than their setup arcs.
 
 The key arcs of the views, as the static timer reads them with a propagated
 clock, a 20 ps input slew and 10 fF on ``idx_valid`` (``make views``, from
@@ -266,21 +303,21 @@ the final stage):
      - TT
      - FF
    * - ``clk`` to ``idx_valid``, latest
-     - 402.4 ps
-     - 287.3 ps
-     - 221.3 ps
+     - 426.3 ps
+     - 304.1 ps
+     - 234.0 ps
    * - ``clk`` to ``idx_valid``, earliest
-     - 374.6 ps
-     - 272.1 ps
-     - 212.2 ps
+     - 402.2 ps
+     - 290.0 ps
+     - 225.2 ps
    * - ``key_data`` setup to ``clk``, worst bit
-     - 96.6 ps
-     - 43.5 ps
-     - 19.5 ps
+     - 77.5 ps
+     - 32.0 ps
+     - 12.5 ps
    * - ``key_data`` hold to ``clk``, worst bit
-     - 171.0 ps
-     - 131.1 ps
-     - 108.3 ps
+     - 189.1 ps
+     - 142.5 ps
+     - 117.5 ps
 
 The views leave out the bounds on the crossings between ``clk`` and
 ``ring_clk`` inside the block. Those are timed in the block's own sign-off
@@ -294,8 +331,11 @@ index of a row leaves at most 9,009 ``clk`` cycles after the row's last key
 beat is accepted, while ``idx_ready`` is 1: 9 cycles until the row's last
 estimate is written and 9,000 until its last index leaves. The testbench
 measured 7,327 cycles for a row of 1,024 key blocks with every index selected
-(the sign-off command's bench check, on the RTL). While ``idx_ready`` is 0
-the selection waits, and nothing is lost.
+(signoff-4, its bench check on the RTL). A simulation of the final netlist
+without cell delays (``make own-checks``, four rows) wrote every estimate 8
+cycles after its last key beat and sent a row's last index at most 7,486
+cycles after its last estimate. While ``idx_ready`` is 0 the selection
+waits, and nothing is lost.
 
 Static IR drop
 --------------
@@ -305,13 +345,29 @@ SRAM. In a hierarchy the drops of the levels add, so the 2% is shared between
 the block and your top: the drop from your bumps to the block's M9 straps
 must fit in what the block leaves.
 
-The last sign-off run that analysed the grid (its ``ir`` check) read 12.4 mV
-(1.97%) on ``VDD`` and 13.7 mV (2.17%) on ``VSS`` inside the block, fed at the
-bump points above. That run was made on a layout before the present final
-stage, and the figure for the present layout is not yet measured by sign-off.
-At those figures the block takes the whole 2% on ``VDD`` and more than the
-whole on ``VSS``, so no share is left for your top until the block's drop
-comes down. Treat the block's share as open.
+The 2% of 0.63 V is 12.6 mV. The block's own drop, from the bump points
+above to the worst cell or SRAM pin, and what it leaves for your top are
+listed below (signoff-4, its ``ir`` check, with ideal supplies at the bump
+points):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Worst point
+     - Left for your top
+   * - ``VDD``
+     - 7.28 mV (1.16%)
+     - ``u_sorter.u_sram_s0.u_ram``, at (148.672, 210.624) um
+     - 5.32 mV (0.84%)
+   * - ``VSS``
+     - 9.26 mV (1.47%)
+     - ``u_qbuf.u_sram_a1.u_ram``, at (18.785, 25.896) um
+     - 3.34 mV (0.53%)
+
+These figures are estimates, because the SRAMs draw what their models and
+the specification's 3 mW per macro state.
 
 Scan
 ----
@@ -336,6 +392,9 @@ no lockup latch.
      - ``ring_clk``
      - 103 flops
 
+The chains and their lengths are those that the scan flush simulation traced
+in the final netlist (``make own-checks``).
+
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
 every clock gate, in both domains. Hold it at 0 in the functional mode. In the
 shift mode both clocks run at 5 ns (200 MHz), and ``bse_shift.sdc`` gives 2 ns
@@ -346,9 +405,45 @@ chain order and inversions from ``bse.v``.
 What is signed off
 ------------------
 
-The block is not signed off. The README gives the sign-off state, the targets
-against the measured results and the items still open. The figures in this
-document are from the runs named beside them. Figures from the flow's own
-stages are the place-and-route tool's, not sign-off's, and the SRAM timing in
-every view rests on the kit's typical-only SRAM model, derated by 10%, so
-the arcs through the SRAMs are estimates.
+Run signoff-4, the whole sign-off run on the frozen outline with the
+corrected shift-mode constraints, gave SIGNOFF PASS. The run before it on the
+same layout, signoff-3, failed only because two hold exceptions of the shift
+mode matched no path. The block counts as signed off once such a run passes
+and the project's own checks pass as well. The README gives that state, the
+targets against the measured results and any item still open, so read it
+before you rely on a figure here. The worst slacks of signoff-4 in each mode
+and corner were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - SS
+     - TT
+     - FF
+   * - functional
+     - setup
+     - +26.9 ps
+     - +145.7 ps
+     - +210.5 ps
+   * - functional
+     - hold
+     - +38.3 ps
+     - +24.2 ps
+     - +12.4 ps
+   * - scan shift
+     - setup
+     - +131.2 ps
+     - +234.1 ps
+     - +290.8 ps
+   * - scan shift
+     - hold
+     - +38.3 ps
+     - +24.2 ps
+     - +12.4 ps
+
+The figures in this document are from the runs named beside them. Figures
+from the flow's own stages are the place-and-route tool's, not sign-off's,
+and the SRAM timing in every view rests on the kit's typical-only SRAM model,
+derated by 10%, so the arcs through the SRAMs are estimates.

@@ -487,13 +487,19 @@ placed netlist.
 Outline
 ~~~~~~~
 
-The die is about 157 um wide and 253 um tall (1.6 to 1, about 39,700 um2),
-sized for 48% starting utilization. Starting utilization counts the standard
-cells of the netlist as it is first placed (scan flops, clock gates and tap
-cells included) plus the macros, over the core area. Synthesis maps to scan
-flops and inserts clock gates from its first run, so the count is right
-before the outline is frozen. With a core of about 155 by 250 um the macros
-take 11,842 um2 and about 6,760 um2 remain for standard cells (hand count).
+The RTL was frozen at commit 6bca5a5, and the outline with it. The die is
+159.192 um wide and 254.880 um tall (1.601 to 1), 40,574.86 um2, with a core
+inset of 2.160 um on each side (38,804.73 um2). It is sized for 48% starting
+utilization. Starting utilization counts the standard cells of the netlist as
+it is first placed (scan flops, clock gates and tap cells included) plus the
+macros, over the core area. Synthesis maps to scan flops and inserts clock
+gates from its first run, so the count is right before the outline is frozen.
+The floorplan script (``flow/die_size.tcl``) derived the outline from the
+frozen netlist (48.03% by its estimate), and the floorplan database of the
+frozen outline reads 47.96%. The macros take 11,842 um2 of it.
+
+An RTL change after the freeze needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Macros
 ~~~~~~

@@ -58,7 +58,7 @@ set rail_strap_pitch 2.688
 set mesh_width 1.600
 set stack_rows 5
 set mesh_pitch 10.752
-# M8 pairs stand at half the M9 pitch, which doubles the stacks from the rail and SRAM straps up to M8.
+# M8 pairs stand 5.400 um apart, about half the M9 pitch, which doubles the stacks from the rail and SRAM straps up to M8.
 # With one pair to an M9 pitch the query SRAMs' VSS pins dropped 14.6 mV (2.32%) at sign-off.
 set m8_pitch 5.400
 set sram_strap_width 0.120

@@ -18,7 +18,14 @@ signoff-1       6bca5a5   whole sign-off    +20.6 ps    0        +9.7 ps        
                                                                  (shift -35.5)
 signoff-2       24f38fd   sign-off groups   +12.5 ps    0        +10.7 ps         0         0      7,549.0
                                                                  (shift -5.1)
+signoff-3       a7ff135   whole sign-off    +26.9 ps    0        +12.4 ps         0         0      7,667.3
+                          (FAIL: 2 exc.)
+signoff-4       a7ff135   whole sign-off    +26.9 ps    0        +12.4 ps         0         0      7,667.3
+                          SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
+``layout.png`` is the final DEF of signoff-4 drawn by ``flow/picture.tcl`` at 300 px
+(``make route-picture PICTURE_WIDTH=300``). ``signoff.csv`` holds the figures that signoff-4 recorded.
+
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
-``signoff-2.rst``, ``mutants-1.rst``.
+``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``.
