@@ -13,7 +13,7 @@ MODEL_FILES = $(wildcard tb/models/*.v)
 LANES =
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint model cases bench synth early eqcheck eqcheck-synth signoff-ci ci own-checks signoff FORCE
+.PHONY: all rtl-lint model cases bench synth early equiv equiv-synth signoff-ci ci own-checks signoff FORCE
 
 all: synth
 
@@ -71,9 +71,9 @@ bench:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt
 	while read -r words; do \
 	    echo "bench run: $$words"; \
-	    $(BUILD)/sim/bench $$words +period_ns=$(PERIOD_NS) > $(BUILD)/sim/run.log 2>&1; \
-	    tail -n 3 $(BUILD)/sim/run.log; \
-	    tail -n 1 $(BUILD)/sim/run.log | grep -qx 'BENCH PASS' || exit 1; \
+	    $(BUILD)/sim/bench $$words +period_ns=$(PERIOD_NS) +verilator+quiet > $(BUILD)/sim/run.log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' $(BUILD)/sim/run.log; \
+	    grep -v '^- ' $(BUILD)/sim/run.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
 	done < $(BUILD)/sim/runs.txt
 
 # Synthesize
@@ -88,11 +88,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	cat $(SYNTH_DIR)/summary.txt
 
 # Prove a netlist equal to the RTL
-eqcheck: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call prove,$(PLACED_NETLIST),$(BUILD)/eqcheck/placed)
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove,$(PLACED_NETLIST),$(BUILD)/equiv/placed)
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call prove,$(SYNTH_NETLIST),$(BUILD)/eqcheck/synth)
+equiv-synth: $(SYNTH_NETLIST)
+	$(call prove,$(SYNTH_NETLIST),$(BUILD)/equiv/synth)
 
 # Hold the constraints and taps of the placed design to the specification
 early: $(PLACED_DEF)
@@ -103,7 +103,7 @@ signoff-ci:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Everything that CI runs
-ci: check-tools signoff-ci place eqcheck early check-floorplan
+ci: check-tools signoff-ci place equiv early check-floorplan
 
 # The project's own checks on the final layout
 own-checks: final

@@ -205,6 +205,13 @@ that beat only when all of these hold:
 * the estimate buffer of the row (row number modulo 2) is free,
 * the core's working settings are loaded.
 
+These are checked for the next row at the current row's last key beat, so
+when they already hold then, ``key_ready`` stays 1 and the next row's first
+beat is accepted in the cycle after the last beat of the row before. At
+LANES = 64, rows sent back to back at full rate then have no idle cycle
+between them, and a full row takes 16,384 cycles from its first key beat to
+the first key beat of the next.
+
 The row uses the working settings present before the edge that accepts its
 first key beat (``row_len``, ``threshold``, ``out_shift``), and keeps them
 to its end, whatever lands later. The block counts ``16 * row_len`` key beats

@@ -41,6 +41,7 @@ module bse #(
   wire [4:0]   cfg_out_shift;
 
   wire         q_full;
+  wire         q_next_full;
   wire         q_rd_en;
   wire [3:0]   q_rd_word;
   wire [511:0] q_rd_data;
@@ -136,6 +137,7 @@ module bse #(
     .qry_ready (qry_ready),
     .qry_data  (qry_data),
     .q_full    (q_full),
+    .q_next_full (q_next_full),
     .q_rd_en   (q_rd_en),
     .q_rd_word (q_rd_word),
     .q_rd_data (q_rd_data),
@@ -157,6 +159,7 @@ module bse #(
     .cfg_threshold    (cfg_threshold),
     .cfg_out_shift    (cfg_out_shift),
     .q_full           (q_full),
+    .q_next_full      (q_next_full),
     .q_rd_en          (q_rd_en),
     .q_rd_word        (q_rd_word),
     .q_rd_data        (q_rd_data),

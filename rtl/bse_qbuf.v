@@ -8,6 +8,7 @@ module bse_qbuf (
   output         qry_ready,
   input  [127:0] qry_data,
   output         q_full,
+  output         q_next_full,
   input          q_rd_en,
   input  [3:0]   q_rd_word,
   output [511:0] q_rd_data,
@@ -164,5 +165,6 @@ module bse_qbuf (
 
   assign qry_ready = qry_ready_reg;
   assign q_full = full[current];
+  assign q_next_full = full[~current];
 
 endmodule

@@ -14,6 +14,7 @@ module bse_scorer #(
   input  [15:0]  cfg_threshold,
   input  [4:0]   cfg_out_shift,
   input          q_full,
+  input          q_next_full,
   output         q_rd_en,
   output [3:0]   q_rd_word,
   input  [511:0] q_rd_data,
@@ -58,6 +59,7 @@ module bse_scorer #(
   wire                          row_end;
   wire                          running_next;
   wire                          start_ok;
+  wire                          next_ok;
   wire                          key_ready_next;
   wire [4:0]                    clamped_shift;
   wire                          lane_valid;
@@ -99,10 +101,13 @@ module bse_scorer #(
   // Start a row only on a full query pair, a free estimate buffer and loaded settings
   assign start_ok = cfg_loaded & q_full & est_free[row_buffer];
 
+  // At a row's last beat, check the same for the next row: the other query pair and the other estimate buffer
+  assign next_ok = cfg_loaded & q_next_full & est_free[~row_buffer];
+
   // At 32 lanes every beat takes two cycles, so ready drops after each accepted beat
   generate
     if (LANES == 64) begin : gen_ready_full
-      assign key_ready_next = running_next | (~running & start_ok);
+      assign key_ready_next = running_next | (~running & start_ok) | (row_end & next_ok);
     end else begin : gen_ready_half
       assign key_ready_next = ~accept & (running | start_ok);
     end

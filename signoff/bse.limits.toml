@@ -90,8 +90,18 @@ load_ff = 10.0
 # Throughput and latency, from the bench's FIGURE lines.
 [[goal]]
 figure = "bench_cycles_per_estimate"       # FIGURE cycles_per_estimate, key_valid high
-max = 32                                   # 1,024 / lanes, with lanes from 32 to 64
+max = 16                                   # 1,024 / lanes at the chosen 64 lanes
 
 [[goal]]
 figure = "bench_max_row_latency_cycles"    # FIGURE row_latency_cycles: last key beat of a row to its last index, idx_ready high
 max = 9009                                 # 9 cycles to the last estimate, then 9,000 to the last index
+
+[[goal]]
+figure = "bench_row_period_cycles"         # FIGURE row_period_cycles: first key beat of a full row to the first of the next, both valids high
+max = 16384                                # 1,024 estimates of 16 cycles, with no idle cycle between rows
+
+# Outline frozen at RTL freeze: 159.192 x 254.880 um (1.6 to 1, 48% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 40574.0
+max = 40576.0

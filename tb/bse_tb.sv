@@ -502,12 +502,24 @@ module bse_tb;
     int rows;
     longint span;
     longint longest_span;
+    longint period;
+    longint longest_period;
 
     rows = 3;
     for (int row = 0; row < rows; row++)
       add_row(make_settings(0, 16'hE666 - 16'h1000 * row, 6 + row), 0, 0, 2);
     ring_auto = 1;
     wait_rows(rows, "workload");
+
+    // Row period: first key beat of a full row to the first key beat of the next full row
+    longest_period = 0;
+    for (int row = 1; row < rows; row++) begin
+      period = row_first_key[row] - row_first_key[row - 1];
+      if (period > longest_period)
+        longest_period = period;
+    end
+    if (longest_period > 16 * 1024)
+      fail($sformatf("a full row's period was %0d cycles, over 16384", longest_period));
 
     // Throughput over each full row
     longest_span = 0;
@@ -524,6 +536,7 @@ module bse_tb;
       $display("FIGURE cycles_per_estimate %0d", longest_span / 1024);
     else
       $display("FIGURE cycles_per_estimate %0.3f", real'(longest_span) / 1024.0);
+    $display("FIGURE row_period_cycles %0d", longest_period);
     $display("FIGURE row_latency_cycles %0d", largest_latency);
   endtask
 
@@ -925,10 +938,10 @@ module bse_tb;
     ring_auto = 1;
     wait_rows(rows, "back-to-back rows");
 
-    // Allow one idle cycle between rows
+    // Allow no idle cycle between rows: each row's first key beat is taken in the cycle after the last beat of the row before
     for (int row = 1; row < rows; row++) begin
       $display("row %0d: first key beat %0d cycles after the last of row %0d", row, row_first_key[row] - row_last_key[row - 1], row - 1);
-      if (row_first_key[row] > row_last_key[row - 1] + 2)
+      if (row_first_key[row] != row_last_key[row - 1] + 1)
         fail($sformatf("row %0d started %0d cycles after row %0d ended", row, row_first_key[row] - row_last_key[row - 1], row - 1));
     end
   endtask
