@@ -103,7 +103,7 @@ signoff-ci:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Everything that CI runs
-ci: check-tools signoff-ci place equiv early check-floorplan
+ci: check-tools signoff-ci place equiv early check-floorplan latency-32
 
 # The project's own checks on the final layout
 own-checks: final

@@ -42,7 +42,7 @@ Design review of the plan
      - A core reset while an index beat is held by back-pressure leaves the beat in a gated skid buffer that never sees a reset edge, and it is offered again after reset.
      - serious
      - Every clock gate is enabled while its domain's reset is applied. The minimum reset length includes the gate's enable stage.
-     - bench run ``core_reset`` (core reset alone with ``idx_ready`` low and a beat held); the four-state reset check (``make xcheck``) and the bench in Poppy from random starts
+     - bench run ``core_reset`` (core reset alone with ``idx_ready`` low and a beat held); the four-state reset check (``make xcheck``) and the bench in the sign-off simulator from random starts
      - passes
    * - DR-4
      - With sparse ``qry_valid`` and ``key_valid`` always high, a row starts before query words 14 and 15 are written and scores stale words.
@@ -84,8 +84,8 @@ Design review of the plan
      - At 32 lanes the last estimate is written at t0+9, exactly at the bound, so one added stage breaks it.
      - minor
      - No stage may be added at 32 lanes.
-     - no committed test: the bench may not override LANES. A unit bench outside the repository measured t0+9 at 32 lanes; the gate-level latency check measures t0+8 at the chosen 64 lanes
-     - open at 32 lanes; LANES is 64
+     - ``make latency-32``: synthesis of the RTL at LANES = 32 into its own folder, then the zero-delay latency simulation of the RTL and of that netlist at 32 lanes, seven rows of 1 to 1,024 key blocks. It measures every estimate written at t0+9 (bound 9 cycles, 32 cycles per estimate) and the last index at most 7,486 cycles after the row's last estimate (bound 9,000). ``make latency-sim`` measures t0+8 at the chosen 64 lanes
+     - passes: t0+9 at 32 lanes, at the bound
 
 
 Second review of the plan
@@ -111,7 +111,7 @@ Second review of the plan
      - A request that survives a ring reset loads the core with random or stale settings: a request flop that powers up at 1, or a core reset alone while transfer A is pending and B is then written to ``latest``.
      - serious
      - Fixed. The core reset, synchronized into the ring domain, clears the request. After release the ring reloads the core from ``latest``.
-     - bench run ``min_reset``: a core reset alone with a transfer pending and a second update, and resets from random starts in Poppy
+     - bench run ``min_reset``: a core reset alone with a transfer pending and a second update, and resets from random starts in the sign-off simulator
      - passes
    * - 2-3
      - An abstract LEF that obstructs the reserved M7 tracks blocks the network bus that the top level routes over the block.

@@ -17,7 +17,7 @@ CELL_MODELS = $(addprefix $(STDCELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v a
     $(SRAM_MODELS)
 RTL_MODELS = $(MODEL_FILES)
 
-.PHONY: slvt-share scan-flush xcheck latency-sim
+.PHONY: slvt-share scan-flush xcheck latency-sim latency-32
 
 # SLVT share of the synthesized and placed netlists
 slvt-share:
@@ -38,10 +38,24 @@ xcheck:
 	    --simulator '$(CHECK_SIM)' --bench tb/xcheck/xcheck_tb.sv --rtl-models $(RTL_MODELS) \
 	    --cell-models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT_S)
 
+# Latency simulation, zero-delay: the netlist runs without SDF, and static timing covers the delays
+LATENCY_SIM = python3 scripts/latency_sim.py --simulator '$(CHECK_SIM)' \
+    --bench tb/bse_tb_model.sv tb/latency/latency_tb.sv --rtl-models $(RTL_MODELS) --cell-models $(CELL_MODELS) \
+    --estimate-bound $(ESTIMATE_LATENCY_BOUND) --selection-bound $(SELECTION_LATENCY_BOUND) --timeout $(CHECK_TIMEOUT_S)
+
 # Both latency bounds, in the RTL and the placed netlist
 latency-sim:
 	rm -rf $(CHECKS_DIR)/latency
-	python3 scripts/latency_sim.py $(or $(NETLIST),$(PLACED_NETLIST)) --out $(CHECKS_DIR)/latency \
-	    --simulator '$(CHECK_SIM)' --bench tb/bse_tb_model.sv tb/latency/latency_tb.sv --rtl-models $(RTL_MODELS) \
-	    --cell-models $(CELL_MODELS) --estimate-bound $(ESTIMATE_LATENCY_BOUND) \
-	    --selection-bound $(SELECTION_LATENCY_BOUND) --timeout $(CHECK_TIMEOUT_S)
+	$(LATENCY_SIM) $(or $(NETLIST),$(PLACED_NETLIST)) --out $(CHECKS_DIR)/latency
+
+# Both latency bounds at 32 lanes, on the RTL synthesized with LANES = 32 in a folder of its own
+# The specification writes the last estimate at t0+9 at 32 lanes, so any other figure fails. No layout is
+# built at 32 lanes, so the netlist is the synthesized one.
+LANES32_DIR = $(BUILD)/lanes32
+LANES32_ESTIMATE_CYCLES = 9
+
+latency-32:
+	$(MAKE) synth SYNTH_DIR=$(LANES32_DIR) LANES=32
+	rm -rf $(CHECKS_DIR)/latency_32
+	$(LATENCY_SIM) $(LANES32_DIR)/bse.v --lanes 32 --estimate-expected $(LANES32_ESTIMATE_CYCLES) \
+	    --out $(CHECKS_DIR)/latency_32

@@ -11,7 +11,7 @@ module latency_tb;
   localparam real RING_OFFSET_NS = 1.3;
   localparam int ROW_LIMIT_CYCLES = 60000;
   localparam int REPORTED_ERRORS = 5;
-  localparam real WATCHDOG_NS = 200000.0;
+  localparam real WATCHDOG_NS = 400000.0;
 
   // Design ports
   logic clk;
@@ -37,7 +37,12 @@ module latency_tb;
   logic scan_ring_in;
   wire scan_ring_out;
 
+  // Lane count of the RTL run; a netlist has its own
+`ifdef BSE_LANES
+  bse #(.LANES(`BSE_LANES)) dut (
+`else
   bse dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .key_valid(key_valid),
@@ -92,8 +97,13 @@ module latency_tb;
   int worst_estimate_latency;
   int worst_selection_latency;
   int selection_latency;
+  longint first_accept_edge;
+  longint last_accept_edge;
+  int cycles_per_estimate;
+  int full_row_cycles_per_estimate;
   bit [47:0] expected_beats [$];
   int index_beats;
+  int row_index_beats;
   bit row_done;
   bit measuring;
   selector_row model;
@@ -142,9 +152,14 @@ module latency_tb;
     int buffer;
     bit [47:0] expected;
 
-    // Last key beat of each block
-    if (key_valid === 1'b1 && key_ready === 1'b1 && key_beats % 16 == 15)
-      last_beat_edge.push_back(cycle + 1);
+    // First and last key beat of the row, last key beat of each block
+    if (key_valid === 1'b1 && key_ready === 1'b1) begin
+      if (key_beats == 0)
+        first_accept_edge = cycle + 1;
+      last_accept_edge = cycle + 1;
+      if (key_beats % 16 == 15)
+        last_beat_edge.push_back(cycle + 1);
+    end
 
     // Estimate writes, in block order, into the row's buffer
     buffer = row % 2;
@@ -171,6 +186,7 @@ module latency_tb;
     // Index beats, compared with the model
     if (idx_valid === 1'b1 && idx_ready === 1'b1) begin
       index_beats++;
+      row_index_beats++;
       if (expected_beats.size() == 0)
         error($sformatf("index beat %h with none expected", idx_data));
       else begin
@@ -235,19 +251,24 @@ module latency_tb;
   endtask
 
   // One row, alone in the design, with idx_ready high
-  task automatic run_row(int blocks, bit [15:0] threshold, bit [4:0] out_shift, int tie_percent);
+  // A row that must keep every index fails when the model or the port sends fewer.
+  task automatic run_row(int blocks, bit [15:0] threshold, bit [4:0] out_shift, int tie_percent, bit keeps_every_index);
     bit [30:0] settings;
     longint start;
 
     settings = {out_shift, threshold, 10'(blocks % 1024)};
     model.make(blocks, 0, 0, tie_percent);
     model.select(settings, row);
+    if (keeps_every_index && model.beats.size() != blocks)
+      error($sformatf("row %0d: the model keeps %0d of %0d indices, not every one", row, model.beats.size(), blocks));
     foreach (model.beats[k])
       expected_beats.push_back(model.beats[k]);
     row_blocks = blocks;
     writes = 0;
     key_beats = 0;
+    row_index_beats = 0;
     row_done = 0;
+    selection_latency = 0;
     estimate_latency_low = 1 << 30;
     estimate_latency_high = 0;
     write_settings(settings);
@@ -260,13 +281,27 @@ module latency_tb;
       @(negedge clk);
     if (!row_done)
       error($sformatf("row %0d: no last index within %0d cycles", row, ROW_LIMIT_CYCLES));
+    if (writes != blocks)
+      error($sformatf("row %0d: %0d of %0d estimates written", row, writes, blocks));
     if (writes == 0)
       estimate_latency_low = 0;
     if (expected_beats.size() != 0)
       error($sformatf("row %0d: %0d index beats missing", row, expected_beats.size()));
-    $display("latency: row %0d: %0d blocks, %0d estimates written %0d to %0d cycles after their last key beat, ",
-             row, blocks, writes, estimate_latency_low, estimate_latency_high,
-             "%0d index beats, the last %0d cycles after the last estimate", model.beats.size(), selection_latency);
+    if (keeps_every_index && row_index_beats != blocks)
+      error($sformatf("row %0d: %0d of %0d indices sent, not every one", row, row_index_beats, blocks));
+
+    // Key rate over the row: 16 beats an estimate
+    cycles_per_estimate = int'(16 * (last_accept_edge - first_accept_edge) / (16 * blocks - 1));
+    if (blocks == 1024 && cycles_per_estimate > full_row_cycles_per_estimate)
+      full_row_cycles_per_estimate = cycles_per_estimate;
+
+    // Report the case in a fixed form for the script
+    $display("latency: row %0d: %0d blocks, threshold %04h, %0d estimates written %0d to %0d cycles after their last key beat, ",
+             row, blocks, threshold, writes, estimate_latency_low, estimate_latency_high,
+             "%0d index beats, the last %0d cycles after the last estimate", row_index_beats, selection_latency);
+    $display("CASE row %0d blocks %0d threshold %04h indices %0d estimate_low %0d estimate_high %0d selection %0d cycles_per_estimate %0d",
+             row, blocks, threshold, row_index_beats, estimate_latency_low, estimate_latency_high, selection_latency,
+             cycles_per_estimate);
     if (estimate_latency_high > worst_estimate_latency)
       worst_estimate_latency = estimate_latency_high;
     if (selection_latency > worst_selection_latency)
@@ -282,6 +317,7 @@ module latency_tb;
     index_beats = 0;
     worst_estimate_latency = 0;
     worst_selection_latency = 0;
+    full_row_cycles_per_estimate = 0;
     model = new();
 
     // Reset, scan held off
@@ -305,14 +341,21 @@ module latency_tb;
     @(negedge clk);
     measuring = 1;
 
-    // Full row of mixed estimates, full row of equal estimates (every index selected), short rows
-    run_row(1024, 16'hE666, 5'd6, 2);
-    run_row(1024, 16'hFFFF, 5'd6, 100);
-    run_row(16, 16'hE666, 5'd4, 0);
-    run_row(3, 16'hFFFF, 5'd4, 0);
+    // Full rows: mixed estimates, then equal estimates, whose threshold keeps every index
+    run_row(1024, 16'hE666, 5'd6, 2, 0);
+    run_row(1024, 16'hFFFF, 5'd6, 100, 1);
+
+    // Short rows: 513 and 100 blocks keep every index, padded to 1,024 and 128 records in the sort
+    run_row(513, 16'hFFFF, 5'd6, 100, 1);
+    run_row(100, 16'hFFFF, 5'd5, 100, 1);
+    run_row(16, 16'hE666, 5'd4, 0, 0);
+    run_row(3, 16'hFFFF, 5'd4, 0, 0);
+    run_row(1, 16'h0000, 5'd4, 0, 1);
 
     $display("FIGURE estimate_latency_cycles %0d", worst_estimate_latency);
     $display("FIGURE selection_latency_cycles %0d", worst_selection_latency);
+    $display("FIGURE cycles_per_estimate %0d", full_row_cycles_per_estimate);
+    $display("FIGURE cases %0d", row);
     if (errors != 0) begin
       $error("latency: %0d errors", errors);
       $display("LATENCY FAIL");
