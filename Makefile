@@ -105,10 +105,11 @@ signoff-ci:
 # Everything that CI runs
 ci: check-tools signoff-ci place equiv early check-floorplan latency-32
 
-# The project's own checks on the final layout
+# The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan check-reserved-tracks
+	$(MAKE) m7-overflow
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --map $(PNR_DIR)/5_groute_congestion.png

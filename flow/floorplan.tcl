@@ -26,6 +26,9 @@ source flow/macros.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_row_halo_y
 
+# Cap the cell density where the query pairs' data crosses
+source flow/crossings.tcl
+
 # Build the power grid
 source flow/pdn.tcl
 

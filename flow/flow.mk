@@ -4,9 +4,9 @@ PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(PNR_DIR) N
     SHIFT_SDC_FILE=$(SHIFT_SDC)
 PNR_HOOKS = tools/pnr_hooks.tcl
 PNR_TIMEOUT = timeout 3600
-PICTURE_WIDTH = 700
+PICTURE_WIDTH = 300
 
-FLOORPLAN_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
     flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/utilization.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
 GROUTE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/groute.tcl

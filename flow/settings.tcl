@@ -31,6 +31,11 @@ set estimate_column_x 0.65
 set macro_halo 3.0
 set macro_row_halo_y 1.08
 
+# In front of each query stack's inner edge, where the shared data nets of its two banks cross, the cells
+# keep to a lower density over the width in which the crossings were found crowded (flow/crossings.tcl).
+set crossing_window_width 12.0
+set crossing_max_density 30
+
 # Stacked SRAMs keep 72 nm between their M4 obstructions, the spacing of wide M4. The gap asked for allows
 # for the snap of up to one M4 pitch towards the neighbour.
 set stack_gap 0.120
