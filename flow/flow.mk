@@ -54,13 +54,13 @@ groute: $(PNR_DIR)/3_groute.odb
 $(PNR_DIR)/3_groute.odb: $(PNR_DIR)/2_place.odb $(GROUTE_SCRIPTS)
 	$(call pnr_stage,flow/groute.tcl,$(PNR_DIR)/3_groute.log)
 
-# Picture of the placement, drawn by OpenROAD from the DEF
+# Picture of the placement: SRAMs, and standard cells coloured by unit, drawn by KLayout from the DEF
 picture: $(PNR_DIR)/2_place.png
 
-$(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/2_place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    $(PNR_TIMEOUT) openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
-	test -s $@
+$(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place.odb scripts/layout_picture.py
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py --def $(PNR_DIR)/2_place.def --platform $(PLATFORM_DIR) \
+	    --width $(PICTURE_WIDTH) --out $@ > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	grep -E '^(synthesis cells|picture|wrote)' $(PNR_DIR)/picture.log
 
 # Count the hold misses into the SRAMs at the fast corner
 sram-hold: $(PNR_DIR)/2_place.odb flow/sram_hold.tcl
@@ -183,10 +183,11 @@ check-reserved-tracks: $(FINAL_DEF)
 # Views for the top-level owner
 hand-off: final check-reserved-tracks
 
-# Picture of the routed layout, drawn by OpenROAD from the final DEF
+# Picture of the final layout in the same colours, wires left out
 route-picture: $(PNR_DIR)/7_final.png
 
-$(PNR_DIR)/7_final.png: $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    $(PNR_TIMEOUT) openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/7_final_picture.log 2>&1
-	test -s $@
+$(PNR_DIR)/7_final.png: $(FINAL_DEF) scripts/layout_picture.py
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) \
+	    --width $(PICTURE_WIDTH) --out $@ > $(PNR_DIR)/7_final_picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/7_final_picture.log; exit 1; }
+	grep -E '^(synthesis cells|picture|wrote)' $(PNR_DIR)/7_final_picture.log
