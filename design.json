@@ -34,7 +34,8 @@
   ],
   "bench": {
     "top": "bse_tb",
-    "files": ["tb/bse_tb_model.sv", "tb/bse_tb.sv"],
+    "files": ["tb/bse_tb_model.sv", "tb/bse_power_checks.sv", "tb/bse_tb.sv"],
+    "defines": ["BSE_POWER_CHECKS"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

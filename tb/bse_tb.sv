@@ -205,6 +205,144 @@ module bse_tb;
   assert property (hold_index)
     else $error("idx_valid or idx_data changed while idx_ready was low");
 
+  // SRAM enables and clock gates, checked in the SRAM and clock gate models by the checkers of tb/bse_power_checks.sv
+  longint power_edge;
+  int power_low_edges;
+  int power_key_beats;
+  int power_key_row;
+  int power_key_block;
+  int power_rows_ended;
+  int power_qry_beats;
+  bit power_query_write;
+  bit [3:0] power_query_word;
+  bit power_query_pair;
+  longint power_estimate_due [$];
+  bit [7:0] power_estimate_word [$];
+  longint power_row_scored [$];
+  int power_rows_scored;
+  int power_rows_emitted;
+
+  // The checks stay off until the first falling edge sets them, whatever a random start left in the package
+  initial begin
+    power_edge = 0;
+    power_low_edges = 0;
+    bse_power::on = 0;
+    bse_power::gates_on = 0;
+    power_clear();
+  end
+
+  task automatic power_clear();
+    power_key_beats = 0;
+    power_key_row = 0;
+    power_key_block = 0;
+    power_rows_ended = 0;
+    power_qry_beats = 0;
+    power_query_write = 0;
+    power_estimate_due.delete();
+    power_estimate_word.delete();
+    power_row_scored.delete();
+    power_rows_scored = 0;
+    power_rows_emitted = 0;
+  endtask
+
+  // Follow the transfers at each edge; a core reset clears everything
+  always @(posedge clk) begin
+    power_edge++;
+    power_query_write = 0;
+    if (rst_n !== 1'b1) begin
+      power_low_edges++;
+      power_clear();
+    end
+    else begin
+      power_low_edges = 0;
+
+      // Each fourth query beat completes a word, written at the next edge
+      if (qry_valid && qry_ready === 1'b1) begin
+        if (power_qry_beats % 4 == 3) begin
+          power_query_write = 1;
+          power_query_word = 4'((power_qry_beats / 4) % 16);
+          power_query_pair = 1'((power_qry_beats / 64) % 2);
+        end
+        power_qry_beats++;
+      end
+
+      // Each sixteenth key beat completes an estimate, written 8 edges later
+      if (key_valid && key_ready === 1'b1) begin
+        if (power_key_beats % 16 == 15) begin
+          power_estimate_due.push_back(power_edge + 8);
+          power_estimate_word.push_back(8'(power_key_block / 4));
+          power_key_block++;
+          if (power_key_row >= row_blocks.size())
+            fail($sformatf("power checks: key block of row %0d, which the bench has not queued", power_key_row));
+          else if (power_key_block == row_blocks[power_key_row]) begin
+            power_row_scored.push_back(power_edge + 8);
+            power_key_row++;
+            power_key_block = 0;
+            power_rows_ended++;
+          end
+        end
+        power_key_beats++;
+      end
+
+      // A row leaves the selection with its last index
+      if (idx_valid === 1'b1 && idx_ready && idx_data[32])
+        power_rows_emitted++;
+
+      // Forget the writes made at this edge
+      while (power_estimate_due.size() > 0 && power_estimate_due[0] <= power_edge) begin
+        void'(power_estimate_due.pop_front());
+        void'(power_estimate_word.pop_front());
+      end
+      while (power_row_scored.size() > 0 && power_row_scored[0] <= power_edge) begin
+        void'(power_row_scored.pop_front());
+        power_rows_scored++;
+      end
+    end
+  end
+
+  // Set what the next edge may access, and stop at the first failure.
+  // The first four edges of a core reset are not checked, since the reset reaches the registers through
+  // the synchronizer during them; from the fifth on, no SRAM may be enabled.
+  always @(negedge clk) begin
+    bit [3:0] beat;
+
+    beat = 4'(power_key_beats % 16);
+    bse_power::on = started && (power_low_edges == 0 || power_low_edges >= 4);
+    bse_power::in_reset = (power_low_edges >= 4);
+    bse_power::key_read = (power_low_edges == 0) && (key_ready === 1'b1);
+    bse_power::key_read_word = {~beat[3:1], beat[0]};
+    bse_power::key_read_pair = 1'(power_rows_ended % 2);
+    bse_power::query_write = power_query_write;
+    bse_power::query_write_word = power_query_word;
+    bse_power::query_write_pair = power_query_pair;
+    bse_power::estimate_write = (power_estimate_due.size() > 0 && power_estimate_due[0] == power_edge + 1);
+    bse_power::estimate_write_word = (power_estimate_word.size() > 0) ? power_estimate_word[0] : 8'd0;
+    bse_power::selecting = (power_rows_scored > power_rows_emitted);
+    bse_power::gates_on = started;
+    bse_power::scan_enable = scan_en;
+    if (bse_power::failures > 0)
+      fail(bse_power::first_failure);
+  end
+
+  // Fail a run in which the checkers were not bound or saw no access
+  task automatic power_summary();
+    $display("power checks: %0d query SRAMs (%0d reads, %0d writes), %0d estimate and sorter SRAMs (%0d accesses, %0d estimate writes outside the selection), %0d clock gates (%0d edges)",
+             bse_power::query_rams, bse_power::query_reads, bse_power::query_writes, bse_power::estimate_rams,
+             bse_power::estimate_accesses, bse_power::estimate_writes_outside, bse_power::gates, bse_power::gate_edges);
+    if (bse_power::query_rams != 4 || bse_power::estimate_rams != 4)
+      fail("the SRAM checkers do not run in 4 query SRAMs and 4 estimate and sorter SRAMs");
+    if (bse_power::query_reads == 0 || bse_power::query_writes == 0 || bse_power::estimate_writes_outside == 0)
+      fail("the SRAM checkers saw no access");
+    // The clock gate check runs only where the gate cell's model is tb/models/ICGx1_ASAP7_75t_R.v, as in make bench,
+    // which fails when this line says it did not run. A simulation that takes the kit's own cell model has no check.
+    if (bse_power::gates == 0)
+      $display("power checks: clock gate check not run, the clock gate cell model here has no check");
+    else if (bse_power::gate_edges == 0)
+      fail("the clock gate checkers saw no edge");
+    if (bse_power::failures > 0)
+      fail(bse_power::first_failure);
+  endtask
+
   // Drive and check the core ports between rising edges
   always @(negedge clk) begin
     if (started) begin
@@ -1058,7 +1196,9 @@ module bse_tb;
     if (idx_valid !== 1'b0 || expected_queue.size() != 0 || key_queue.size() != 0)
       fail($sformatf("left over: idx_valid %b, %0d index beats expected, %0d key beats queued", idx_valid, expected_queue.size(), key_queue.size()));
     $display("%0d index beats checked in %0d cycles", beats_checked, cycle);
-    $display("BENCH PASS");
+    power_summary();
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

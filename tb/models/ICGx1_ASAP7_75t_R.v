@@ -17,4 +17,12 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latch;
 
+  // Enable checks of the bench (tb/bse_power_checks.sv)
+`ifdef BSE_POWER_CHECKS
+  bse_gate_check u_power_check (
+    .CLK (CLK),
+    .SE  (SE)
+  );
+`endif
+
 endmodule

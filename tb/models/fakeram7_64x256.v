@@ -22,4 +22,14 @@ module fakeram7_64x256 (
     end
   end
 
+  // Enable checks of the bench (tb/bse_power_checks.sv)
+`ifdef BSE_POWER_CHECKS
+  bse_query_ram_check u_power_check (
+    .clk  (clk),
+    .ce   (ce_in),
+    .we   (we_in),
+    .addr (addr_in)
+  );
+`endif
+
 endmodule

@@ -22,4 +22,14 @@ module fakeram_256x128 (
     end
   end
 
+  // Enable checks of the bench (tb/bse_power_checks.sv)
+`ifdef BSE_POWER_CHECKS
+  bse_estimate_ram_check u_power_check (
+    .clk  (clk),
+    .ce   (ce_in),
+    .we   (we_in),
+    .addr (addr_in)
+  );
+`endif
+
 endmodule
