@@ -27,6 +27,7 @@ BENCH_TOP = $(call design,["bench"]["top"])
 BENCH_FILES = $(call design,["bench"]["files"])
 PERIOD_NS = $(call design,["clocks"][0]["period_ns"])
 BENCH_TIMESCALE = $(call design,["bench"]["timescale"])
+BENCH_DEFINES = $(addprefix +define+,$(call design,["bench"]["defines"]))
 
 # Record the hash of a stage's inputs and command; the file changes only when they do
 # Stages depend on these files, so they redo on a change of content and never on dates alone.
@@ -66,7 +67,7 @@ cases:
 # Run every bench run of design.json in the simulator
 bench:
 	rm -rf $(BUILD)/sim && mkdir -p $(BUILD)/sim
-	$(VERILATOR) --timescale $(BENCH_TIMESCALE) --Mdir $(BUILD)/sim --top-module $(BENCH_TOP) -o bench \
+	$(VERILATOR) --timescale $(BENCH_TIMESCALE) --Mdir $(BUILD)/sim --top-module $(BENCH_TOP) -o bench $(BENCH_DEFINES) \
 	    $(BENCH_FILES) $(RTL_FILES) $(MODEL_FILES) > $(BUILD)/sim/build.log 2>&1 || { tail -n 30 $(BUILD)/sim/build.log; exit 1; }
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt
 	while read -r words; do \
@@ -74,6 +75,7 @@ bench:
 	    $(BUILD)/sim/bench $$words +period_ns=$(PERIOD_NS) +verilator+quiet > $(BUILD)/sim/run.log 2>&1; \
 	    grep -E '^(FIGURE|BENCH)' $(BUILD)/sim/run.log; \
 	    grep -v '^- ' $(BUILD)/sim/run.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
+	    grep -Eq '^power checks: .* [1-9][0-9]* clock gates' $(BUILD)/sim/run.log || { echo 'clock gate check did not run'; exit 1; }; \
 	done < $(BUILD)/sim/runs.txt
 
 # Synthesize
@@ -103,7 +105,7 @@ signoff-ci:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Everything that CI runs
-ci: check-tools signoff-ci place equiv early check-floorplan latency-32
+ci: check-tools signoff-ci bench place equiv early check-floorplan latency-32
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
@@ -115,12 +117,19 @@ own-checks: final
 	    --map $(PNR_DIR)/5_groute_congestion.png
 	$(MAKE) clock-report CLOCK_STAGE=4_cts
 
-# Whole sign-off, outside CI, then the own checks, which run even when the sign-off fails
-# Four jobs keep the whole run within the machine's memory.
+# Whole sign-off, outside CI, then the view checks and the own checks, which run even when the sign-off fails
+# Four jobs keep the whole run within the machine's memory. The view files are built first, since the release
+# faults damage a copy of the abstract; the view checks compare the timing views with this sign-off run.
+# RELEASE=1 runs the sign-off as a release (its release faults, and its figures held to runs/signoff.csv);
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_FULL_THREADS = 4
+RELEASE =
+RECORD =
+SIGNOFF_OPTIONS = $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-signoff: final views
+signoff: final view-files
 	status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

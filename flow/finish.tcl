@@ -12,7 +12,7 @@ source $::env(PNR_HOOKS)
 
 # Read the routed design, repaired for shift, and the functional constraints
 set ::clock_tree_built 1
-read_db $::env(RESULTS_DIR)/6_shift.odb
+read_db $::env(RESULTS_DIR)/6_hold.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

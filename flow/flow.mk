@@ -82,7 +82,7 @@ m7-overflow: $(PNR_DIR)/3_groute.odb
 ROUTE_COMMON = flow/settings.tcl flow/route_settings.tcl flow/corners.tcl flow/reports.tcl $(PNR_HOOKS)
 CTS_SCRIPTS = $(ROUTE_COMMON) flow/cts.tcl flow/utilization.tcl
 
-.PHONY: cts route-global route shift-hold final clock-report check-reserved-tracks hand-off route-picture
+.PHONY: cts route-global route shift-hold hold-fast final clock-report check-reserved-tracks hand-off route-picture
 
 # Clock tree: trees for clk and ring_clk, SRAM clock pins on the register tree, setup and hold repair
 cts: $(PNR_DIR)/4_cts.odb
@@ -136,11 +136,22 @@ $(PNR_DIR)/6_shift.odb: $(PNR_DIR)/shift_hold.sha256
 	$(call pnr_stage,flow/shift_hold.tcl,$(PNR_DIR)/6_shift.log)
 	grep -E '^shift' $(PNR_DIR)/6_shift.log
 
+# Hold repair at the fast corner alone, as sign-off reads it, on the routed design
+HOLD_FAST_SCRIPTS = $(ROUTE_COMMON) flow/hold_fast.tcl
+hold-fast: $(PNR_DIR)/6_hold.odb
+
+$(PNR_DIR)/hold_fast.sha256: $(PNR_DIR)/6_shift.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_shift.odb $(FUNC_SDC) $(SHIFT_SDC) $(HOLD_FAST_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/6_hold.odb: $(PNR_DIR)/hold_fast.sha256
+	$(call pnr_stage,flow/hold_fast.tcl,$(PNR_DIR)/6_hold.log)
+	grep -E '^hold-fast' $(PNR_DIR)/6_hold.log
+
 # Fill, extraction, final netlist, parasitics, abstract and supply analysis
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF) $(FINAL_SPEF)
 
-$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_shift.odb FORCE
-	$(call stamp,$@,$(PNR_DIR)/6_shift.odb $(FUNC_SDC) $(FINISH_SCRIPTS),$(PNR))
+$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_hold.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_hold.odb $(FUNC_SDC) $(FINISH_SCRIPTS),$(PNR))
 
 $(PNR_DIR)/7_final.odb: $(PNR_DIR)/finish.sha256
 	$(call pnr_stage,flow/finish.tcl,$(PNR_DIR)/7_final.log)
@@ -156,10 +167,10 @@ $(FINAL_NETLIST): $(PNR_DIR)/7_final.odb
 $(FINAL_SPEF): $(PNR_DIR)/7_final.odb
 	cp $(PNR_DIR)/7_final.spef $@
 
-# Abstract view: M7 open on the reserved tracks, supply pins on M9
-$(FINAL_LEF): $(PNR_DIR)/7_final.odb scripts/abstract_lef.py
+# Abstract view: M7 open on the reserved tracks, the M8 and M9 straps of the final layout as supply pins
+$(FINAL_LEF): $(PNR_DIR)/7_final.odb $(FINAL_DEF) scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --lef $(PNR_DIR)/7_final_raw.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
-	    --out $@
+	    --def $(FINAL_DEF) --out $@
 
 # GDS: the layout's wires with the kit's cell layouts, SRAMs as black boxes
 $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
