@@ -9,21 +9,25 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bse_$(corner).lib)
 VIEW_FILES = $(VIEWS_DIR)/bse.gds $(VIEWS_DIR)/bse.lef $(VIEWS_DIR)/bse.v $(VIEWS_DIR)/bse.spef \
     $(VIEWS_DIR)/bse_func.sdc $(VIEWS_DIR)/bse_shift.sdc $(VIEW_LIBS)
 
-.PHONY: views
+# The whole sign-off run of the same layout, whose port timing and clock arrivals the timing views must match
+VIEWS_SIGNOFF = $(BUILD)/signoff-full
 
-# Collect the views and check the abstract and the timing views
+.PHONY: views view-files
+
+# Build the view files alone, without the checks that need the sign-off run
+view-files: $(VIEW_FILES)
+
+# Collect the views, check the abstract against the layout, and time each timing view in a top of its own
+# against the sign-off; the sign-off run must come first, and a missing report fails the check
 views: $(VIEW_FILES)
 	python3 scripts/check_abstract_tracks.py --lef $(VIEWS_DIR)/bse.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
-	    --platform $(PLATFORM_DIR)
-	python3 scripts/check_views.py --lef $(VIEWS_DIR)/bse.lef --work $(VIEWS_DIR)/check $(VIEW_LIBS)
+	    --def $(FINAL_DEF) --platform $(PLATFORM_DIR)
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/bse.lef --work $(VIEWS_DIR)/check --signoff $(VIEWS_SIGNOFF) \
+	    --layout $(FINAL_DEF) --platform $(PLATFORM_DIR) $(VIEW_LIBS)
 	ls -l $(VIEW_FILES)
 
-# Copy the layout, abstract, netlist and parasitics of the final stage
+# Copy the layout, netlist and parasitics of the final stage
 $(VIEWS_DIR)/bse.gds: $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/bse.lef: $(FINAL_LEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -31,8 +35,14 @@ $(VIEWS_DIR)/bse.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# The kit has one set of extraction rules, so one SPEF serves every corner: the SS, TT and FF views are all
+# written from it, and the sign-off too extracts once for its three corners.
 $(VIEWS_DIR)/bse.spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Copy the abstract: the reserved M7 tracks open, and the M8 and M9 straps of the final layout as supply pins
+$(VIEWS_DIR)/bse.lef: $(FINAL_LEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
