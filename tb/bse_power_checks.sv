@@ -4,7 +4,11 @@
 // may have. The SRAM and clock gate models in tb/models instantiate these checkers when the bench's define
 // BSE_POWER_CHECKS is set, and the checkers compare the cells' pins with what the bench allows. They read
 // cell pins only and name no instance, so they run alike on the RTL and on a flattened netlist, wherever
-// those models run with the bench. The own netlist benches compile the models without the define.
+// those models run with the bench. The own netlist benches compile the models without the define. The
+// models include this file themselves, so that they also build without the bench; the guard keeps one copy.
+`ifndef BSE_POWER_CHECKS_SV
+`define BSE_POWER_CHECKS_SV
+
 package bse_power;
 
   // Accesses allowed at the next core clock edge
@@ -180,3 +184,5 @@ module bse_gate_check (
   end
 
 endmodule
+
+`endif

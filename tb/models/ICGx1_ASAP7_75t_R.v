@@ -1,5 +1,10 @@
 // Clock gate cell model
 
+// Enable checks of the bench, when its define is set
+`ifdef BSE_POWER_CHECKS
+`include "tb/bse_power_checks.sv"
+`endif
+
 module ICGx1_ASAP7_75t_R (
   output GCLK,
   input  ENA,

@@ -2,6 +2,11 @@
 
 // A write replaces the whole word. A read during a write returns the old word,
 // and rd_out holds its value while ce_in is low.
+// Enable checks of the bench, when its define is set
+`ifdef BSE_POWER_CHECKS
+`include "tb/bse_power_checks.sv"
+`endif
+
 module fakeram7_64x256 (
   output reg [255:0] rd_out,
   input      [5:0]   addr_in,
