@@ -131,3 +131,59 @@ Second review of the plan
      - Fixed. The 4th ``ring_clk`` edge after ``ring_rst_n`` rises is the first permitted ring edge, and ``ring_shift`` and ``ring_update`` stay 0 before it.
      - bench run ``ring_reset``: a word shifted from the 4th edge after a ring reset reaches the core whole
      - passes
+
+
+Review of the signed-off block
+------------------------------
+
+The block as signed off by signoff-4 (layout of commit a7ff135) was reviewed
+once more. Each finding below has its failing case and the test or run that
+covers the fix. The RTL change of R-1 is the one change after the RTL freeze;
+the outline stays frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R-1
+     - Back-to-back full rows at full rate: ``key_ready`` drops for one cycle at each row boundary, so a row takes 16,385 cycles and the sender stalls once a row.
+     - moderate
+     - Fixed in the RTL (commit 9c5cfa7). At a row's last key beat the scorer checks the next row's query pair (``q_next_full``), its estimate buffer and the loaded settings, and keeps ``key_ready`` high when they hold. ``out_shift`` and ``row_len`` are still taken at the row's first beat, and the row tag follows every beat.
+     - bench run ``back_to_back`` allows no idle cycle (each row's first beat in the cycle after the last beat of the row before); the workload run prints FIGURE ``row_period_cycles``. Both fail on the RTL before the fix (period 16,385 cycles).
+     - passes: row period 16,384 cycles
+   * - R-2
+     - The first global route of the placement shows 3 overflowed M7 gcell edges beside the a0/b0 query SRAM boundary.
+     - moderate
+     - Fixed in the floorplan (``flow/crossings.tcl``). The shared write-data nets and the nested read-data pairs of each query stack cross its inner edge next to the pin face, where the cells stood at 50 to 61%. A partial blockage of at most 30% cells in front of each inner edge leaves those tracks to the crossings. Layer adjustments and reserved tracks are unchanged. Diagnosis and figures in ``runs/place-2.rst``.
+     - own check ``make m7-overflow`` on the first route and ``scripts/m7_overflow.py`` on the route after the clock tree, both run by ``make own-checks``
+     - passes: 0 in both routes
+   * - R-3
+     - Mutants that only cost power survive: a lane cluster's clock gate with ``SE`` stuck at 1, and SRAM chip enables stuck at 1 on estimate SRAM e0 and query SRAM b1.
+     - minor
+     - Checks in the SRAM and clock gate models (``tb/bse_power_checks.sv``, instantiated by ``tb/models`` under the bench's define): no SRAM is enabled outside the cycles that the specification gives (query word writes, the key beat's query read of the current pair, estimate writes, the selection) or in a core reset, and every gate's ``SE`` equals ``scan_en``. The design and the mutant draw are unchanged.
+     - every bench run; the three mutants, applied by hand to a copy of the RTL, end every run in BENCH FAIL (``runs/mutants-2.rst``). The clock gate check runs in ``make bench`` only, since the sign-off command simulates the kit's gate cell.
+     - passes; the softmax padding survivor and the reset term of the tree centre's gate enable stay listed with their reasons
+   * - R-4
+     - The finding DR-10 cites a 32-lane latency figure from a bench outside the repository.
+     - minor
+     - ``make latency-32`` synthesizes the RTL at LANES = 32 and runs the latency simulation on the RTL and that netlist; CI runs it.
+     - ``make latency-32``: every estimate at t0+9
+     - passes
+   * - R-5
+     - The equivalence checker's and the simulator's product names stand outside ``tools/``.
+     - minor
+     - The make target and build folder are ``equiv``; the documents speak of the equivalence checker and the sign-off simulator, and point to ``tools/README.rst`` for the tools.
+     - ``grep`` of the repository outside ``tools/``
+     - fixed
+   * - R-6
+     - The sign-off command's ``faults`` check has no entry, so no own check is seen to fail in it.
+     - minor
+     - Eight ``[[fault]]`` entries in ``signoff/bse.toml``, one for each own check, with build steps in ``tests/faults/``; the three that need the routed layout or the abstract run only with a release.
+     - ``signoff run --only faults``: 5 of 5 passed; the three release faults were tried on stand-in files only
+     - passes; release faults not yet run in a release

@@ -22,10 +22,16 @@ signoff-3       a7ff135   whole sign-off    +26.9 ps    0        +12.4 ps       
                           (FAIL: 2 exc.)
 signoff-4       a7ff135   whole sign-off    +26.9 ps    0        +12.4 ps         0         0      7,667.3
                           SIGNOFF PASS
+place-2         b87cffa   global route      +25.4 ps    0        not timed        0         n/a    not read
+signoff-5       b87cffa   whole sign-off    +14.3 ps    0        +4.4 ps          0         0      7,574.6
+                          (FAIL: record)
+signoff-6       aa31156   whole sign-off    +14.3 ps    0        +10.1 ps         0         0      7,578
+                          (FAIL: coverage)
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
-``layout.png`` is the final DEF of signoff-4 drawn by ``flow/picture.tcl`` at 300 px
-(``make route-picture PICTURE_WIDTH=300``). ``signoff.csv`` holds the figures that signoff-4 recorded.
+``layout.png`` is the final DEF of signoff-6 drawn by ``scripts/layout_picture.py`` at 300 px
+(``make route-picture``). ``signoff.csv`` still holds the figures that signoff-4 recorded.
 
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
-``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``.
+``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
+(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``.

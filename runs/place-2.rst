@@ -34,7 +34,7 @@ Nets, by their pins                           Count
 ============================================  =====
 write data, ``wd_in`` of both a0 and b0       55
 read data, ``rd_out`` of a0 or b0             38
-key bits, input buffer to a lane key register 21
+key bits, input buffer to lane key register   21
 other                                         4
 ============================================  =====
 
