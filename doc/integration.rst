@@ -2,30 +2,41 @@ Morehead-BSE block selector: integration
 ========================================
 
 The block selector ``bse`` is one flat, hardened ASAP7 block of 159.192 um by
-254.880 um, an outline frozen with the RTL. It holds 50,860 placed standard
-cells (signoff-4) and eight SRAM macros. It runs on the core clock ``clk``
-(833 ps) and on the settings ring clock ``ring_clk`` (10 ns, asynchronous to
-``clk``). The chip carries sixteen copies, one beside each attention engine.
-The tensor engine abuts its west edge, the gather engine takes indices from its
-east edge, and the settings ring and scan run along its south edge. This
-document tells you what you receive, how the block connects to your top
-level, and which figures you can rely on. Port behaviour is specified in
-"Morehead-BSE block selector: interface".
+254.880 um, an outline frozen with the RTL. It holds 49,946 placed cells
+(signoff-6) and eight SRAM macros. It runs on the core clock ``clk`` (833 ps) and on the
+settings ring clock ``ring_clk`` (10 ns, asynchronous to ``clk``). The chip
+carries sixteen copies, one beside each attention engine. The tensor engine
+abuts the block's west edge, the gather engine takes indices from its east
+edge, and the settings ring and scan run along its south edge. This document
+tells you what you receive, how the block connects to your top level, and
+which figures you can rely on. Port behaviour is specified in *Morehead-BSE
+block selector: interface*.
 
-Each figure names the run that gave it. A run named ``signoff-N`` is a whole
-sign-off run and has its record in ``runs/``. The figures of the abstract, the
-timing views and the flow's own checks are from the final stage that
-signoff-3 and signoff-4 judged, as ``make views`` and ``make own-checks`` read
-it.
+Every figure names the run that gave it. Two whole sign-off runs judged the
+block: signoff-5 on the layout of commit b87cffa, and signoff-6 on the layout
+of commit aa31156, which make also builds from commit d0bdb31 (that commit
+changes only bench files). The layout of signoff-6 differs from signoff-5's
+only around the hold buffers of the last repair stage, which loads the fast
+corner alone (it added 34 hold buffers, resized 29 earlier ones, moved 28
+hold buffers and one query slot register by at most 4.3 um, and routed the
+nets at these cells again), while the signal pins, the supply straps and the
+clock tree's cells and connections are the same in the final DEFs of both
+runs. Figures of signoff-6 name signoff-6. Figures that could not be
+read again for signoff-6, such as the per-port slacks, the clock slew, the
+reset bounds, the IR drop per rail and the pin spans, are signoff-5's and
+name it. Figures named after one of the project's own checks (``make
+scan-flush``, ``make latency-sim``, ``make check-reserved-tracks``) come from
+that check run on the final netlist or DEF of signoff-6. Pin and strap
+positions are read from the final DEF and the abstract. Section "What is
+signed off" gives the verdict of signoff-6, which is not a pass.
+
 
 What you receive
 ----------------
 
-``make views`` collects every view in ``build/views``. It takes the final
-stage of the layout flow as it stands (``make final``) and writes the timing
-views from it, one tool session for each corner. To collect the views from an
-existing final stage without running the flow again, name the final database
-as old: ``make -o build/pnr/7_final.odb views``.
+``make view-files`` collects the views in ``build/views`` from the final
+stage of the layout flow. It runs the flow up to that stage first if its
+inputs have changed.
 
 .. list-table::
    :header-rows: 1
@@ -35,124 +46,600 @@ as old: ``make -o build/pnr/7_final.odb views``.
    * - ``bse.gds``
      - Layout: the block's wires and the kit's cell layouts. The eight SRAMs are black boxes named after their masters (``fakeram7_64x256``, ``fakeram_256x128``), since the kit has no layout for them.
    * - ``bse.lef``
-     - Abstract: outline, signal pins, supply pins on M9, and obstructions on every layer, with the reserved M7 tracks left open.
+     - Abstract: outline, signal pins, the M8 and M9 supply straps of the final layout as supply pins, and obstructions on every layer, with the reserved M7 tracks left open.
    * - ``bse_SS.lib``, ``bse_TT.lib``, ``bse_FF.lib``
-     - Timing views of the routed block at the kit's SS (0.63 V, 100 C), TT and FF corners. Each comes from its own session with only that corner's libraries loaded.
+     - Timing views of the routed block at the kit's SS (0.63 V, 100 C), TT and FF corners.
    * - ``bse.v``
      - Final netlist, without tap and filler cells.
    * - ``bse.spef``
      - Parasitics of the routed block. The kit has one set of extraction rules, so this file serves every corner.
    * - ``bse_func.sdc``, ``bse_shift.sdc``
-     - The block's constraints in the functional and scan shift modes, in ps and fF. Both source the sign-off command's ``sdc.tcl`` for the mean clock arrival.
+     - The block's constraints in the functional and scan shift modes, in ps and fF. Both source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so a tool that reads them needs that file.
 
-``make views`` also checks the views. The reserved M7 tracks must be open in
-the abstract and every other M7 track obstructed, every timing view must load
-in the static timer without a warning, and every port of the abstract must
-have its arcs in each view. Each check prints ``pass`` or ``FAIL``, and any
-failure stops make.
-
-The timing views are written from ``constraints/views.sdc``. That file is the
+Each timing view is written in a place-and-route session of its own, with
+only that corner's libraries loaded, from the final database and its
+parasitics (four threads). With several corners in one session every view
+would take the slow corner's clock-to-output, which hides hold at the top.
+The views are written from ``constraints/views.sdc``. That file is the
 functional constraints without the driving cell on the inputs and clocks,
-because a model written with a driver counts it into every arc from that port
-and your top then counts its real driver a second time.
+because a model written with a driver counts it into every arc from that
+port, and your top then counts its real driver a second time. The views
+carry clock tree path arcs on ``clk`` and ``ring_clk``, setup and hold arcs
+on every data input, setup arcs only on the resets, and clock-to-output arcs
+on every output. The clock-to-output and clock tree path arcs carry none of
+the block's derates, while the setup and hold arcs carry them. Your top must
+therefore apply its own derates to the block's delay arcs, as it does to its
+own cells (the block's own timing uses 5% on cells and nets and 10% on the
+SRAMs' cell delays), and must not derate the setup and hold arcs again. The
+model leaves out every exception written with ``-to``: in
+``constraints/views.sdc`` these are the 833 ps bounds and the hold cuts
+between ``clk`` and ``ring_clk``.
+
+``make views`` builds the same files and then checks them. Any failure stops
+make. The checks need the whole sign-off run of the same layout in
+``build/signoff-full``, so ``make signoff`` runs the sign-off first, then
+``make views``, then the project's own checks. The first check reads the
+abstract against the final DEF:
+
+* every third M7 track is reserved, all reserved tracks are open and every
+  other M7 track is obstructed over the block's full height,
+* the abstract's signal pins are those of the layout, shape for shape, each
+  on the edge of its interface,
+* every M8 and M9 supply strap of the layout is a pin shape of its net, and
+  the rest of M8 and M9 is obstructed, with a clearance of 0.080 um around
+  each pin. On the layout of signoff-6 the abstract has 46 ``VDD`` and 47
+  ``VSS`` pins on M8 and 14 ``VDD`` and 15 ``VSS`` pins on M9.
+
+The second check times each timing view in a top of its own. The top places
+the block with every port on a top port of the same name, drives every input
+with BUFx4_ASAP7_75t_R and loads every output as the sign-off does. It runs
+the clocks propagated at 833 ps and 10 ns with 5% derates. It then checks
+that the sign-off judged this layout (the hash of the final DEF must be
+among the files that the sign-off run read), that each view loads without a
+warning, that every port has its arcs and that no clock pulse or period
+fails. Finally it compares each view with the sign-off's own timing of the
+functional mode at that corner, within 16.7 ps (2% of the core period):
+
+* the latest and earliest output times of every output,
+* the setup and hold requirement of the worst bit of each input bus, and no
+  input requiring less than the sign-off's worst path from it,
+* the clock tree path range, which must contain the arrival of every
+  register in the sign-off and centre on their mean arrival.
+
+Each item prints ``pass`` or ``FAIL``. No figure of the views is quoted in
+this document. The port and clock figures below are the sign-off's.
+
+
+Placing the block
+-----------------
+
+Place the block unrotated (R0) or mirrored about the x axis (MX), so that
+the key and query pins face the tensor engine and the reserved M7 tracks keep
+their positions. A mirror about the y axis would move the reserved tracks off
+the network bus's tracks. Put the point 0.016 um to the right of the block's
+x origin on a bus track (see "M7 reservation").
+
 
 Pins
 ----
 
-The abstract's pins, by edge and layer, are listed below. Positions are pin
-centres in um from the block's lower left corner. No pin lies on the north
+The signal pins, by edge and layer, are listed below. Positions are pin
+centres in um from the block's lower left corner, as the final DEF of
+signoff-5 gives them. The final DEF of signoff-6 has the same pins, and its
+abstract agrees with it on all 741 signal pins. No pin lies on the north
 edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
      - Layer
+     - Pins, from the first position to the last
      - Span along the edge (um)
    * - west
-     - ``key_data[511:0]``
      - M6
-     - y = 2.384 to 252.560
+     - ``key_data[511]`` to ``key_data[256]``
+     - y = 2.384 to 95.696
    * - west
-     - ``qry_data[127:0]``
      - M4
-     - y = 97.116 to 157.788
+     - ``qry_data[127]`` to ``qry_data[64]``
+     - y = 97.116 to 125.244
    * - west
+     - M6
      - ``qry_ready``, ``qry_valid``, ``rst_n``, ``clk``, ``key_ready``, ``key_valid``
-     - M6
-     - y = 125.776 to 129.104, in that order from the south
-   * - east
-     - ``idx_data[47:0]``, ``idx_ready``, ``idx_valid``
+     - y = 125.776, 126.480, 127.120, 127.760, 128.464, 129.104
+   * - west
      - M4
-     - y = 87.996 to 166.908
+     - ``qry_data[63]`` to ``qry_data[0]``
+     - y = 129.660 to 157.788
+   * - west
+     - M6
+     - ``key_data[255]`` to ``key_data[0]``
+     - y = 159.184 to 252.560
+   * - east
+     - M4
+     - ``idx_data[0]`` to ``idx_data[47]``, then ``idx_ready``, ``idx_valid``
+     - y = 87.996 to 163.692, then 165.324 and 166.908
    * - south
-     - ``scan_in[17:0]``, ``scan_out[17:0]``
      - M5
-     - x = 38.652 to 136.956
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to ``scan_out[4]``
+     - x = 38.652 to 60.732
    * - south
+     - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``, ``ring_in``, ``ring_out``, ``scan_ring_in``, ``scan_ring_out``, ``scan_en``
+     - x = 62.268, 62.940, 63.612, 64.284, 64.956, 65.628, 66.252, 66.924, 67.596
+   * - south
      - M5
-     - x = 62.268 to 67.596, in that order from the west
+     - ``scan_in[5]``, ``scan_out[5]`` and so on to ``scan_out[17]``
+     - x = 69.276 to 136.956
 
-Pin shapes are 0.070 um by 0.032 um on M6, 0.084 um by 0.024 um on M4 and
-0.024 um by 0.084 um on M5, each touching the block's edge. Key pins are on M6
-because the query SRAMs behind them block M1 to M4. Key bits are ordered to
-match the lanes, so ``key_data[255:0]`` lie between y = 159.184 um and
-252.560 um and ``key_data[511:256]`` between y = 2.384 um and 95.696 um.
-Place the block unrotated (R0) or mirrored about the x axis (MX), so that the
-key and query pins face the tensor engine and the reserved M7 tracks keep
-their positions (see below).
+Within each span the bits run in order, so ``key_data[0]`` is the top key pin
+and ``idx_data[0]`` the bottom index pin. Pin shapes are 0.070 um by
+0.032 um on M6, 0.084 um by 0.024 um on M4 and 0.024 um by 0.084 um on M5,
+each touching the block's edge. Key pins are on M6 because the query SRAMs
+behind them block M1 to M4. Key bits are ordered to match the lanes: the
+north half (``key_data[255:0]``) feeds lanes 0 to 31, the south half lanes
+32 to 63.
 
-Supply and power grid
----------------------
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are
-vertical straps on M9, 1.600 um wide. The ``VDD`` straps run from
-y = 2.151 um to y = 252.729 um and the ``VSS`` straps from y = 2.151 um to
-y = 253.360 um. The block drew 71.7 mW at SS on the testbench's sustained
-workload, 51.1 mW of it in the SRAMs (signoff-4, its power check). That figure
-is an estimate, because the SRAM power is only what their models state.
+Clocks
+------
+
+``clk`` is the core clock, 833 ps (1.2 GHz), with 25 ps of setup and 8 ps of
+hold uncertainty. Drive it from the tensor engine's clock. ``ring_clk`` is
+the settings ring clock, 10 ns (100 MHz), with 300 ps of setup and 8 ps of
+hold uncertainty. ``ring_clk`` is asynchronous to ``clk``. Do not balance it
+to ``clk``, and give the two clocks no timing relation at the top. The
+constraints bound every path between the clocks within one core period
+(833 ps, clock latency ignored) and check no hold between them. Every
+crossing ends in a two-flop synchronizer or in a register loaded only while a
+synchronized request holds its source still. Signoff-5's crossing check found
+37 crossings, each of a listed kind: 2 from ``rst_n``, 1 from
+``ring_rst_n``, 3 for the request, acknowledge and loaded flag, and 31 bits
+of the holding register.
+
+The clock trees reach 9,970 clock pins (9,962 flops and the eight SRAMs). The
+insertion delay of each clock, as signoff-5 timed it in the functional mode,
+is given below. The view checks after signoff-6 read the same mean, earliest
+and latest arrivals from signoff-6 at every corner. An arrival is the register clock pin's arrival midway
+between early and late. The port budgets count from the mean arrival, and
+the largest deviation from the mean is the sign-off's port skew. The scan
+shift mode gives the same arrivals.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Straps
+   * - Clock
+     - Corner
+     - Registers
+     - Mean arrival (ps)
+     - Earliest to latest (ps)
+     - Spread (ps)
+     - Largest deviation from the mean (ps)
+   * - ``clk``
+     - SS
+     - 9,859
+     - 247.9
+     - 238.9 to 262.4
+     - 23.5
+     - 14.5 (limit 41.65)
+   * - ``clk``
+     - TT
+     - 9,859
+     - 178.0
+     - 169.4 to 186.7
+     - 17.3
+     - 8.7 (limit 41.65)
+   * - ``clk``
+     - FF
+     - 9,859
+     - 139.1
+     - 130.7 to 144.8
+     - 14.1
+     - 8.4 (limit 41.65)
+   * - ``ring_clk``
+     - SS
+     - 103
+     - 131.5
+     - 130.7 to 132.4
+     - 1.6
+     - 0.9 (limit 500)
+   * - ``ring_clk``
+     - TT
+     - 103
+     - 94.0
+     - 93.1 to 95.8
+     - 2.7
+     - 1.8 (limit 500)
+   * - ``ring_clk``
+     - FF
+     - 103
+     - 74.2
+     - 73.2 to 76.0
+     - 2.8
+     - 1.8 (limit 500)
+
+Spreads and deviations are taken from the unrounded arrivals. The worst clock
+slew at TT in signoff-5 was 26.8 ps (limit 60 ps). Balance your ``clk`` tree so that the
+registers of the tensor and gather engines that talk to the block see the
+edge at the block's mean arrival. The port budgets below assume exactly that.
+
+
+Resets
+------
+
+Both resets are active low, asynchronous at the port, and may be asserted at
+any time and released in any order. Each enters a two-flop synchronizer in
+its own clock domain, so your top needs no synchronizer of its own. Both
+clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Also required
+   * - ``rst_n``
+     - 5 ``ring_clk`` periods and 16 ``clk`` cycles, whichever is longer (50 ns)
+     - both clocks running
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods (40 ns)
+     - ``ring_shift`` and ``ring_update`` held at 0 until the 4th ``ring_clk`` rising edge after ``ring_rst_n`` rises
+
+The constraints bound each reset within one core period (833 ps, of which
+333 ps are taken as lying outside the block) to its synchronizers and check
+no hold on it. Signoff-5 left 142.9 ps of that bound on ``rst_n`` and
+266.5 ps on ``ring_rst_n`` at SS. What each reset clears, the first access
+after each and the time that new settings take to reach the core are given
+in *Morehead-BSE block selector: interface*, section "Resets".
+
+
+Port timing
+-----------
+
+Each budget is the part of the clock period that lies outside the block. It
+counts from the clock edge at the block's registers (the mean arrival above)
+and holds for both directions of a handshake. Your top meets a budget when
+the following hold, counted from that edge:
+
+* at an input, data arrives at the pin no later than the budget and changes
+  no earlier than the edge,
+* at an output, your path from the pin to your register, with its setup,
+  takes no longer than the budget, and your register's hold is met by an
+  output that changes at the edge.
+
+The budgets, drivers and loads are those of the specification and of
+``constraints/func.sdc`` and ``constraints/shift.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside, functional mode
+     - Budget outside, shift mode
+     - Load assumed
+   * - ``key_valid``, ``key_data``, ``qry_valid``, ``qry_data`` (in); ``key_ready``, ``qry_ready`` (out)
+     - ``clk``
+     - 333 ps
+     - 2 ns
+     - 4 fF on ``key_ready`` and ``qry_ready``
+   * - ``idx_ready`` (in); ``idx_valid``, ``idx_data`` (out)
+     - ``clk``
+     - 417 ps
+     - 2 ns
+     - 10 fF
+   * - ``ring_shift``, ``ring_update``, ``ring_in`` (in); ``ring_out`` (out)
+     - ``ring_clk``
+     - 5 ns
+     - 2 ns
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 333 ps
+     - 2 ns
+     - 10 fF
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - 333 ps
+     - 2 ns
+     - 10 fF
+   * - ``scan_en`` (in)
+     - ``clk`` and ``ring_clk``
+     - 333 ps
+     - 2 ns
+     - none
+   * - ``rst_n``, ``ring_rst_n`` (in)
+     - see "Resets"
+     - 333 ps within the 833 ps bound
+     - 333 ps within the 833 ps bound
+     - none
+
+The block assumes BUFx4_ASAP7_75t_R driving every input and clock in both
+modes, a minimum delay outside of 0 ps on every port, and 10 fF on every
+output in the shift mode. Cells and nets are derated by 5%, and the SRAMs'
+cell delays by 10%.
+
+The worst slack that signoff-5 reported at each port in the functional mode
+follows. Signoff-6's worst hold over all ports and endpoints was +10.1 ps
+(functional mode, all corners), so every hold figure of this table under
+10.1 ps, the query port's 4.4 ps at FF among them, was at least 10.1 ps in
+signoff-6. Signoff-6's worst setup was the same +14.3 ps at SS on
+``idx_ready``. A positive slack is what the block leaves beyond the budget: an
+input may arrive that much later (setup) or change that much before the edge
+(hold), and an output leaves your path that much more of the period (setup)
+or changes that much after the edge (hold). The sign-off reports the worst
+path into each register, so a port whose paths all end on registers reached
+by a worse path shows no slack of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS (ps)
+     - Setup TT (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+   * - ``key_valid``, ``key_data``
+     - 30.9
+     - 168.7
+     - 245.8
+     - 29.5
+     - 18.8
+     - 10.5
+   * - ``key_ready``
+     - 161.0
+     - 252.3
+     - 303.7
+     - 246.2
+     - 173.5
+     - 131.6
+   * - ``qry_valid``, ``qry_data``
+     - 32.1
+     - 176.9
+     - 255.2
+     - 13.7
+     - 7.8
+     - 4.4
+   * - ``qry_ready``
+     - 269.7
+     - 339.0
+     - 376.9
+     - 159.3
+     - 106.0
+     - 75.2
+   * - ``idx_ready``
+     - 14.3
+     - 138.6
+     - 204.7
+     - 119.6
+     - 71.9
+     - 46.8
+   * - ``idx_valid``, ``idx_data``
+     - 195.3
+     - 260.3
+     - 295.8
+     - 111.3
+     - 74.4
+     - 52.6
+   * - ``ring_shift``, ``ring_update``, ``ring_in``
+     - 4,435.9
+     - 4,520.9
+     - 4,571.6
+     - 65.9
+     - 41.9
+     - 28.3
+   * - ``ring_out``
+     - 4,468.4
+     - 4,546.4
+     - 4,590.3
+     - 179.1
+     - 119.5
+     - 85.4
+   * - ``scan_in``
+     - 179.9
+     - 280.1
+     - 334.6
+     - 41.4
+     - 22.6
+     - 11.3
+   * - ``scan_out``
+     - 138.2
+     - 246.3
+     - 306.0
+     - 148.3
+     - 96.1
+     - 65.2
+   * - ``scan_ring_in``
+     - 9,219.7
+     - 9,268.4
+     - 9,296.8
+     - 52.4
+     - 29.6
+     - 16.4
+   * - ``scan_ring_out``
+     - 9,095.2
+     - 9,188.8
+     - 9,241.7
+     - 223.5
+     - 146.4
+     - 101.9
+   * - ``scan_en``
+     - 46.2
+     - 164.6
+     - 229.1
+     - 46.2
+     - 38.1
+     - 29.8
+
+``idx_ready`` into the threshold unit's skid buffer is the block's worst
+setup path at SS, with 14.3 ps beyond its 417 ps budget in signoff-5 and in
+signoff-6. In signoff-5 ``qry_data[71]`` was its worst hold path at every
+corner (next section). The setup slacks of
+``scan_ring_in`` and ``scan_ring_out`` come near the whole 10 ns period,
+because their functional budget is 333 ps on a 10 ns clock.
+
+
+Hold margin for flat timing
+---------------------------
+
+Flat timing of a block inside a top reads 4 to 6 ps less hold than the block
+timed alone. The flow therefore repairs hold with 6 ps of margin, and 10 ps
+more on the SRAM inputs, so that the block keeps at least 6 ps of hold at FF
+for your flat timing.
+
+Signoff-6 keeps that margin. Its worst hold was +10.1 ps over all three
+corners in the functional mode. Signoff-5 did not: its worst hold at FF was
+4.4 ps, from ``qry_data[71]`` to ``u_qbuf.gen_slot[3].beat_reg[71]``. The
+flow's earlier routed stages load the slow and fast corners in one session,
+and there the port budgets count from one reference register for both
+corners, which read port hold better than the sign-off does. The last routed
+stage, ``flow/hold_fast.tcl``, loads the fast corner alone, as the sign-off
+does, and repairs hold in both modes with the 6 ps margin. On the layout of
+signoff-6 it added 34 cells.
+
+
+Scan
+----
+
+The block has full scan with clock gating: 9,962 scan flops and 69 clock
+gates. Its chains are stitched by location after placement and never cross
+between clock domains, so they need no lock-up latch. ``make scan-flush`` on
+the final netlist of signoff-6 traced the chains below and shifted a pattern
+through all of them with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length
+   * - 18 core chains
+     - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 17
+     - ``clk``
+     - 547 flops on chains 0, 3, 7, 10 and 14, 548 on the others (9,859 in all)
+   * - 1 ring chain
+     - ``scan_ring_in`` to ``scan_ring_out``
+     - ``ring_clk``
+     - 103 flops
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+every clock gate, in both domains (10,031 pins). Hold it at 0 in the
+functional mode. The sign-off's equivalence and RTL checks compare the design
+with ``scan_en`` at 0, and the constraints time it, with the functional
+budget above, rather than fix it by case analysis. In the shift mode both
+clocks run at 5 ns (200 MHz) and every scan port has 2 ns outside the block.
+The scan flops have an inverting output only, so each link of a chain
+inverts, and a chain of an odd length inverts from input to output. A
+pattern generator must take the chain order and inversions from ``bse.v``.
+
+
+Supply and power grid
+---------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+vertical straps on M9, 1.600 um wide, on a 10.752 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
      - Strap centres (um)
+     - Extent in y (um)
    * - ``VDD``
      - 14
      - x = 10.448 + 10.752 k, k = 0 to 13 (last at 150.224)
+     - 2.151 to 252.729
    * - ``VSS``
      - 15
      - x = 5.072 + 10.752 k, k = 0 to 14 (last at 155.600)
+     - 2.151 to 253.360
 
-Inside the block, M1 and M2 rails are joined by M5 straps (0.120 um, four
-pairs under each M9 pair) to a horizontal M8 mesh and the vertical M9 mesh
-that carries the pins. The M8 straps are 1.600 um wide, and those of each net
-repeat every 5.400 um, about half the M9 pitch, so that twice as many stacks
-rise from the M5 straps to M8. The final stage has 47 ``VSS`` straps on M8 at
-y = 4.160 + 5.400 k um (k = 0 to 46) and 46 ``VDD`` straps at
-y = 6.860 + 5.400 k um (k = 0 to 45). The stacks between M5 and M8 are one
+Below M9 a horizontal M8 mesh of 1.600 um straps repeats every 5.400 um for
+each net, about half the M9 pitch, so that twice as many stacks rise from the
+M5 straps to M8. It has 46 ``VDD`` straps at y = 6.860 + 5.400 k um
+(k = 0 to 45) and 47 ``VSS`` straps at y = 4.160 + 5.400 k um (k = 0 to 46).
+No M8 strap comes nearer than 2.188 um to the block's edge. M5 straps
+(0.120 um, four pairs under each M9 pair, a 2.688 um pitch) join the M1 and
+M2 rails to the mesh, and each SRAM has M5 straps of its own over its M4
+supply stripes (0.120 um, a 3.072 um pitch). The stacks from M5 to M8 are one
 cut wide and stand on kept M7 tracks, so no supply metal lies on a reserved
-M7 track. Each SRAM has M5 straps of its own over its M4 supply stripes.
+M7 track.
 
-The abstract obstructs the whole of M8 and every part of M9 that is not a
-supply pin. Your top connects to the block on M9 only, in one of two ways:
+The abstract gives the M9 straps and the M8 straps as the supply pins (on
+the layout of signoff-6: 14 ``VDD`` and 15 ``VSS`` pins on M9, 46 ``VDD`` and
+47 ``VSS`` pins on M8), and obstructs the rest of M8 and M9 (0.080 um clear
+of each pin). Your top
+connects on M9 only, because the M8 straps stop inside the block. Connect in
+one of two ways:
 
-* Run the top's M9 straps over the block exactly on the block's straps,
-  at the same 10.752 um pitch and offsets, so that each top strap overlaps a
-  block pin of its own net.
+* Run the top's M9 straps over the block exactly on the block's straps, at
+  the same pitch and offsets, so that each top strap overlaps a block pin of
+  its own net.
 * Land the supply bumps or the top's pad-layer vias on the block's M9 straps.
 
-The block's own analysis of the grid feeds each rail at its bumps: 16 um
-pads at a 50 um pitch, with the first ``VDD`` pad centred at (17, 15) um and
-the first ``VSS`` pad at (42, 40) um from the block's corner. A top that feeds
-the straps more sparsely will see more drop inside the block than stated
-below.
+The block's IR figure assumes supply bumps as follows, with ideal supplies at
+the points where each bump meets the M9 straps of its net. The points are
+those of the sign-off configuration's power sources, and the flow's own
+supply analysis lists the same ones. Each bump is a 16 um pad, and it feeds
+every strap of its net whose centre lies under the pad, at points 4 um apart
+along the strap (four points per strap). Positions are pad centres in um from
+the block's lower left corner, in the R0 orientation. A grid position whose
+pad would leave the block carries no bump.
 
-M7 reservation for the network bus
-----------------------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bump centres (um)
+     - Straps fed (centre x, um)
+     - Feed points
+   * - ``VDD``
+     - x = 17, 67, 117 and y = 15, 65, 115, 165, 215 (15 bumps, 50 um pitch)
+     - 10.448 and 21.200 (bumps at x = 17), 64.208 and 74.960 (x = 67), 117.968 (x = 117)
+     - 100, at y = bump centre - 6, - 2, + 2 and + 6
+   * - ``VSS``
+     - x = 42, 92, 142 and y = 40, 90, 140, 190, 240 (15 bumps, offset by half a pitch)
+     - 37.328 and 48.080 (bumps at x = 42), 91.088 (x = 92), 134.096 and 144.848 (x = 142)
+     - 100, at y = bump centre - 6, - 2, + 2 and + 6
+
+The other straps are fed only through the mesh. Under MX the pattern mirrors
+with the block. A top that feeds the straps more sparsely, or at other
+points, will see more drop inside the block than stated below.
+
+The specification allows a static drop of 2% on each rail, at SS with 3 mW
+per SRAM. The drops of the levels of a hierarchy add, so the 2% (12.6 mV of
+0.63 V) is shared between the block and your top. The drop from your bumps to
+the points above must fit in what the block leaves. Signoff-5's IR check,
+with ideal supplies at the feed points and the power of the testbench's
+sustained workload at SS (71.7 mW, 51.1 mW of it in the SRAMs), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Worst point
+     - Left for your top
+   * - ``VDD``
+     - 7.21 mV (1.14%)
+     - ``u_sorter.u_sram_s0.u_ram``, at (148.672, 210.624) um
+     - 5.39 mV (0.86%)
+   * - ``VSS``
+     - 9.28 mV (1.47%)
+     - ``u_qbuf.u_sram_a1.u_ram``, at (18.785, 25.896) um
+     - 3.32 mV (0.53%)
+
+These figures are estimates, because the SRAMs draw only what their models
+and the specification's 3 mW per macro state.
+
+
+M7 reservation
+--------------
 
 The accelerator's network bus passes over the block on M7. Every third M7
 track is reserved for it and carries no metal of the block. M7 runs
@@ -172,156 +659,64 @@ vertically, at a pitch of 0.064 um with 0.032 um wires.
 
 The abstract leaves each reserved track open for 0.048 um on either side of
 its centre, so a bus wire on it keeps the layer's 0.032 um spacing to the
-obstruction. The tracks the block uses are obstructed over the block's full
-height. Place the block so that the point 0.016 um to the right of its x
-origin lies on a bus track. Every third track from there then falls on the
-bus. A mirror about the y axis would move the reserved tracks off the bus's
-tracks.
+obstruction. The tracks that the block uses are obstructed over its full
+height. ``make check-reserved-tracks`` on the final DEF of signoff-6 found no
+shape within 0.048 um of a reserved track among 15,358 signal shapes and
+10,086 supply shapes on M7.
 
-Two checks hold the reservation. ``make check-reserved-tracks`` reads the
-final DEF and found no signal or supply shape within 0.048 um of a reserved
-track (17,381 signal and 10,086 supply shapes on M7). ``make views`` reads the
-abstract and found all 829 reserved tracks open and all 1,658 used tracks
-obstructed.
+Only two things of your top may cross the block:
 
-Clocks and resets
+* network bus wires on M7, on the reserved tracks, one 0.032 um wire centred
+  on each track,
+* your supply on M9, on the block's M9 supply pins of the same net, or bumps
+  and pad-layer vias landing on them.
+
+M1 to M6 and M8 are obstructed over the whole block outside the pins, so a
+bus wire may not drop a via into the block, and no other wire of your top may
+pass over it.
+
+
+SRAM timing views
 -----------------
 
-.. list-table::
-   :header-rows: 1
+The SRAM macros have typical-only timing views. The constraints derate their
+cell delays by 10% at every corner, twice the 5% of the other cells, and
+every figure on a path through an SRAM is an estimate. In signoff-5 these
+were the worst setup path inside the block at SS (16.5 ps, from
+``u_estore.u_sram_e0.u_ram`` read data to ``u_softmax.saturate[1]``) and the
+worst hold into an SRAM at FF (30.4 ps, into the write address of
+``u_sorter.u_sram_s0.u_ram``). The SRAMs' share of the power and IR figures
+is an estimate for the same reason. No port figure above passes through an
+SRAM, since every output is driven from a flop and every reported input path
+ends at a flop.
 
-   * - Port
-     - Purpose
-     - What the top must do
-   * - ``clk``
-     - core clock, 833 ps (1.2 GHz)
-     - Drive it from the tensor engine's clock, with 25 ps of setup and 8 ps of hold uncertainty. Balance your tree to the block's insertion delay (next section).
-   * - ``ring_clk``
-     - settings ring clock, 10 ns (100 MHz)
-     - Treat it as asynchronous to ``clk``. The block synchronizes every crossing between the two.
-   * - ``rst_n``
-     - core reset, active low
-     - Hold it low for at least 5 ``ring_clk`` periods and 16 ``clk`` cycles, whichever is longer (50 ns), with both clocks running.
-   * - ``ring_rst_n``
-     - ring reset, active low
-     - Hold it low for at least 4 ``ring_clk`` periods (40 ns), with ``ring_clk`` running. Keep ``ring_shift`` and ``ring_update`` low until the 4th ``ring_clk`` rising edge after ``ring_rst_n`` rises.
 
-Both resets are asynchronous at the port and may be asserted at any time and
-released in any order. Each enters a two-flop synchronizer in its own domain,
-so the top needs no synchronizer of its own. The timing views give the reset
-pins setup arcs only, because the constraints bound each reset within one core
-period and take off hold at the synchronizers. The minimum lengths, what each
-reset clears and the first access after each are given in the "Resets"
-section of "Morehead-BSE block selector: interface". That section also gives
-the time that new settings take to land in the core, which you must wait
-before the first key beat of a row that uses a changed ``row_len``.
+Placement blockages in front of the query stacks
+------------------------------------------------
 
-Port timing
------------
-
-The port budgets count from the mean clock arrival at the block's registers.
-A budget is the part of the core period that lies outside the block, and it
-holds for both directions of a handshake.
+The floorplan puts a partial placement blockage, at most 30% cell density, in
+front of the inner edge of each query SRAM stack:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Budget outside the block
-     - Driver assumed
-     - Load assumed
-   * - ``key_*``, ``qry_*``
-     - ``clk``
-     - 333 ps (the tensor engine abuts the block)
-     - BUFx4_ASAP7_75t_R
-     - 4 fF on ``key_ready`` and ``qry_ready``
-   * - ``idx_*``
-     - ``clk``
-     - 417 ps (the gather engine sits farther off)
-     - BUFx4_ASAP7_75t_R
-     - 10 fF
-   * - ``ring_*``
-     - ``ring_clk``
-     - 5 ns
-     - BUFx4_ASAP7_75t_R
-     - 10 fF
-   * - ``scan_*``
-     - ``clk`` or ``ring_clk``
-     - 333 ps in the functional mode, 2 ns in the shift mode
-     - BUFx4_ASAP7_75t_R
-     - 10 fF
-   * - ``rst_n``, ``ring_rst_n``
-     - ``clk`` and ``ring_clk``
-     - 333 ps, within a bound of one core period (833 ps) to the synchronizers
-     - BUFx4_ASAP7_75t_R
-     - none (inputs)
+   * - Stack
+     - Blockage, lower left to upper right (um)
+   * - a0 over b0
+     - (38.556, 193.488) to (47.410, 218.232)
+   * - b1 over a1
+     - (38.556, 36.672) to (47.410, 61.416)
 
-Every output of the block is driven from a register, so an output's arc is
-the register's clock-to-output delay plus the clock's insertion delay and the
-wire to the pin. The mean arrival of ``clk`` at its 9,859 registers was
-263.0 ps at SS, 192.6 ps at TT and 152.6 ps at FF, and that of ``ring_clk`` at
-its 103 registers 163.6 ps, 123.3 ps and 100.3 ps (signoff-4, its clocks
-check). No ``clk`` register was more than 13.8 ps from that mean at SS,
-against the sign-off's bound of 41.65 ps (5% of the period), and the clock
-skew that the sign-off reports was 22.3 ps.
+The two banks of a stack share every write-data bit, and their read ports
+face each other across the stack's inner edge. Each of the 256 write-data
+nets and the 256 pairs of read-data nets therefore crosses that edge within a
+few um of the SRAMs' pin face (x = 35.410 um). At full cell density there,
+the first global route of the placement overflowed 3 M7 gcell edges at the
+a0/b0 boundary (layout of commit a7ff135). With the blockages it showed none
+(run record place-2). The blockages lie inside the block and change nothing at your top.
+In a picture of the layout they are the two nearly empty rectangles just
+east of the query SRAM column, level with the a0/b0 and b1/a1 boundaries.
 
-The timing views carry the insertion delay as clock tree path arcs on ``clk``
-and ``ring_clk``. At a 20 ps input slew the rising edge reaches the registers
-within these bounds (``make views``, from the final stage):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock tree path, rising edge
-     - SS
-     - TT
-     - FF
-   * - ``clk``, earliest to latest
-     - 247.8 to 283.4 ps
-     - 183.2 to 210.4 ps
-     - 145.0 to 168.3 ps
-   * - ``ring_clk``, earliest to latest
-     - 144.4 to 156.7 ps
-     - 111.0 to 119.6 ps
-     - 91.1 to 98.0 ps
-
-Balance the top's tree to these arcs, so that the block's registers and those
-of the tensor and gather engines see the same edge. Otherwise hold at the key
-and query inputs fails, because their hold arcs at the ``clk`` pin are larger
-than their setup arcs.
-
-The key arcs of the views, as the static timer reads them with a propagated
-clock, a 20 ps input slew and 10 fF on ``idx_valid`` (``make views``, from
-the final stage):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Arc
-     - SS
-     - TT
-     - FF
-   * - ``clk`` to ``idx_valid``, latest
-     - 426.3 ps
-     - 304.1 ps
-     - 234.0 ps
-   * - ``clk`` to ``idx_valid``, earliest
-     - 402.2 ps
-     - 290.0 ps
-     - 225.2 ps
-   * - ``key_data`` setup to ``clk``, worst bit
-     - 77.5 ps
-     - 32.0 ps
-     - 12.5 ps
-   * - ``key_data`` hold to ``clk``, worst bit
-     - 189.1 ps
-     - 142.5 ps
-     - 117.5 ps
-
-The views leave out the bounds on the crossings between ``clk`` and
-``ring_clk`` inside the block. Those are timed in the block's own sign-off
-and do not reach a port.
 
 Index port latency
 ------------------
@@ -329,90 +724,37 @@ Index port latency
 ``idx_valid`` and ``idx_data`` come from a registered skid buffer. The last
 index of a row leaves at most 9,009 ``clk`` cycles after the row's last key
 beat is accepted, while ``idx_ready`` is 1: 9 cycles until the row's last
-estimate is written and 9,000 until its last index leaves. The testbench
-measured 7,327 cycles for a row of 1,024 key blocks with every index selected
-(signoff-4, its bench check on the RTL). A simulation of the final netlist
-without cell delays (``make own-checks``, four rows) wrote every estimate 8
-cycles after its last key beat and sent a row's last index at most 7,486
-cycles after its last estimate. While ``idx_ready`` is 0 the selection
-waits, and nothing is lost.
+estimate is written and 9,000 until its last index leaves. The testbench in
+signoff-6 measured 7,327 cycles for a row of 1,024 key blocks with every
+index selected, 16 cycles per estimate and 16,384 cycles from a full row's
+first key beat to the next row's. ``make latency-sim`` on the final netlist
+of signoff-6, without cell delays, wrote every estimate 8 cycles after its
+last key beat and sent a row's last index at most 7,486 cycles after its last
+estimate (seven rows). While ``idx_ready`` is 0 the selection waits, and
+nothing is lost.
 
-Static IR drop
---------------
-
-The specification allows a static drop of 2% on each rail, at SS with 3 mW per
-SRAM. In a hierarchy the drops of the levels add, so the 2% is shared between
-the block and your top: the drop from your bumps to the block's M9 straps
-must fit in what the block leaves.
-
-The 2% of 0.63 V is 12.6 mV. The block's own drop, from the bump points
-above to the worst cell or SRAM pin, and what it leaves for your top are
-listed below (signoff-4, its ``ir`` check, with ideal supplies at the bump
-points):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Block's own drop
-     - Worst point
-     - Left for your top
-   * - ``VDD``
-     - 7.28 mV (1.16%)
-     - ``u_sorter.u_sram_s0.u_ram``, at (148.672, 210.624) um
-     - 5.32 mV (0.84%)
-   * - ``VSS``
-     - 9.26 mV (1.47%)
-     - ``u_qbuf.u_sram_a1.u_ram``, at (18.785, 25.896) um
-     - 3.34 mV (0.53%)
-
-These figures are estimates, because the SRAMs draw what their models and
-the specification's 3 mW per macro state.
-
-Scan
-----
-
-The block has full scan with clock gating. Its chains are stitched by
-location after placement and never cross between clock domains, so they need
-no lockup latch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Ports
-     - Clock
-     - Length
-   * - 18 core chains
-     - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 17
-     - ``clk``
-     - 547 or 548 flops (9,859 in all)
-   * - 1 ring chain
-     - ``scan_ring_in`` to ``scan_ring_out``
-     - ``ring_clk``
-     - 103 flops
-
-The chains and their lengths are those that the scan flush simulation traced
-in the final netlist (``make own-checks``).
-
-``scan_en`` drives the scan enable of every scan flop and the test enable of
-every clock gate, in both domains. Hold it at 0 in the functional mode. In the
-shift mode both clocks run at 5 ns (200 MHz), and ``bse_shift.sdc`` gives 2 ns
-outside the block on every scan port. The scan flops have an inverting output
-only, so each link of a chain inverts. A pattern generator must take the
-chain order and inversions from ``bse.v``.
 
 What is signed off
 ------------------
 
-Run signoff-4, the whole sign-off run on the frozen outline with the
-corrected shift-mode constraints, gave SIGNOFF PASS. The run before it on the
-same layout, signoff-3, failed only because two hold exceptions of the shift
-mode matched no path. The block counts as signed off once such a run passes
-and the project's own checks pass as well. The README gives that state, the
-targets against the measured results and any item still open, so read it
-before you rely on a figure here. The worst slacks of signoff-4 in each mode
-and corner were:
+Signoff-6 ended in SIGNOFF FAIL. Of its checks, 28 passed and five did not
+apply (frozen, antenna, rebuilt, levels and record). It failed only its
+coverage check, which could not build the RTL alone with the SRAM models'
+bench checkers (``MODMISSING`` on the checker module). Commit
+d0bdb31 lets the models include their checkers themselves; it changes only
+bench files, so make builds the same layout from it. No whole sign-off run on
+d0bdb31 has finished yet, so the block is not signed off. The README gives
+the sign-off state, the targets against the measured results and every item
+still open, so read it before you rely on a figure here. Signoff-6's worst
+slacks in the functional mode were +14.3 ps of setup at SS (``idx_ready`` to
+``u_thresh.skid_valid``) and +10.1 ps of hold over all three corners. Its
+figures line gave 7,578 um2 of standard cells, 71.7 mW and 38,622 cells at
+synthesis.
+
+The worst slacks per corner and mode are those of signoff-5, whose layout
+differs only at the hold buffers named in the introduction. Its functional
+hold figures are superseded by signoff-6's +10.1 ps. Signoff-6's shift-mode
+slacks per corner could not be read again:
 
 .. list-table::
    :header-rows: 1
@@ -424,26 +766,28 @@ and corner were:
      - FF
    * - functional
      - setup
-     - +26.9 ps
-     - +145.7 ps
-     - +210.5 ps
+     - +14.3 ps
+     - +138.6 ps
+     - +204.7 ps
    * - functional
      - hold
-     - +38.3 ps
-     - +24.2 ps
-     - +12.4 ps
+     - +13.7 ps
+     - +7.8 ps
+     - +4.4 ps
    * - scan shift
      - setup
-     - +131.2 ps
-     - +234.1 ps
-     - +290.8 ps
+     - +142.9 ps
+     - +247.5 ps
+     - +302.8 ps
    * - scan shift
      - hold
-     - +38.3 ps
-     - +24.2 ps
-     - +12.4 ps
+     - +13.7 ps
+     - +7.8 ps
+     - +4.4 ps
 
-The figures in this document are from the runs named beside them. Figures
-from the flow's own stages are the place-and-route tool's, not sign-off's,
-and the SRAM timing in every view rests on the kit's typical-only SRAM model,
-derated by 10%, so the arcs through the SRAMs are estimates.
+In signoff-6 the static IR drop, DRC, LVS and the routing checks passed. DRC
+judged no marker, and left 62,210 markers in 13 rules that stock blocks break
+too. The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
+cells' pins and found no open or short. The router left no violation. Figures
+from the flow's own stages are the place-and-route tool's, not the
+sign-off's.
