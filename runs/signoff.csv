@@ -1,16 +1,17 @@
 name,figure,value
 bse,bench_cycles_per_estimate,16
 bse,bench_row_latency_cycles,7327
-bse,cell_area_um2,7667.3
+bse,bench_row_period_cycles,16384
+bse,cell_area_um2,7577.95
 bse,core_area_um2,38804.7
 bse,die_area_um2,40574.9
 bse,excepted_endpoints,30176
 bse,exceptions,14
-bse,hold_slack_ns,0.012399
+bse,hold_slack_ns,0.010119
 bse,max_delays_ns,0.833
 bse,period_ns,0.833
-bse,power_mw,71.6946
-bse,setup_slack_ns,0.02689
-bse,synth_cells,38867
+bse,power_mw,71.6998
+bse,setup_slack_ns,0.014321
+bse,synth_cells,38622
 bse,timed_endpoints,63290
-bse,wire_length_um,422159
+bse,wire_length_um,423812
