@@ -160,7 +160,7 @@ release = true
 [[fault]]
 name = "abstract_track_closed"
 build = "python3 tests/faults/close_reserved_track.py build/views/bse.lef"
-command = "python3 scripts/check_abstract_tracks.py --lef build/views/bse.lef --reserved build/pnr/m7_reserved_tracks.txt --platform $FLOW_HOME/platforms/asap7"
+command = "python3 scripts/check_abstract_tracks.py --lef build/views/bse.lef --reserved build/pnr/m7_reserved_tracks.txt --def build/pnr/bse_final.def --platform $FLOW_HOME/platforms/asap7"
 says = "check reserved tracks open: FAIL"
-needs = ["build/views/bse.lef"]
+needs = ["build/views/bse.lef", "build/pnr/bse_final.def"]
 release = true
