@@ -139,7 +139,10 @@ Review of the signed-off block
 The block as signed off by signoff-4 (layout of commit a7ff135) was reviewed
 once more. Each finding below has its failing case and the test or run that
 covers the fix. The RTL change of R-1 is the one change after the RTL freeze;
-the outline stays frozen.
+the outline stays frozen. The whole sign-off run signoff-7, on the layout
+that make builds from commit e743613 with all six fixes, ended in SIGNOFF PASS
+(``runs/signoff-7.rst``); the states below are those of that run and of the
+view and own checks that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +159,13 @@ the outline stays frozen.
      - moderate
      - Fixed in the RTL (commit 9c5cfa7). At a row's last key beat the scorer checks the next row's query pair (``q_next_full``), its estimate buffer and the loaded settings, and keeps ``key_ready`` high when they hold. ``out_shift`` and ``row_len`` are still taken at the row's first beat, and the row tag follows every beat.
      - bench run ``back_to_back`` allows no idle cycle (each row's first beat in the cycle after the last beat of the row before); the workload run prints FIGURE ``row_period_cycles``. Both fail on the RTL before the fix (period 16,385 cycles).
-     - passes: row period 16,384 cycles
+     - passes: row period 16,384 cycles (signoff-7)
    * - R-2
      - The first global route of the placement shows 3 overflowed M7 gcell edges beside the a0/b0 query SRAM boundary.
      - moderate
      - Fixed in the floorplan (``flow/crossings.tcl``). The shared write-data nets and the nested read-data pairs of each query stack cross its inner edge next to the pin face, where the cells stood at 50 to 61%. A partial blockage of at most 30% cells in front of each inner edge leaves those tracks to the crossings. Layer adjustments and reserved tracks are unchanged. Diagnosis and figures in ``runs/place-2.rst``.
      - own check ``make m7-overflow`` on the first route and ``scripts/m7_overflow.py`` on the route after the clock tree, both run by ``make own-checks``
-     - passes: 0 in both routes
+     - passes: 0 in both routes (own checks after signoff-7)
    * - R-3
      - Mutants that only cost power survive: a lane cluster's clock gate with ``SE`` stuck at 1, and SRAM chip enables stuck at 1 on estimate SRAM e0 and query SRAM b1.
      - minor
@@ -185,5 +188,5 @@ the outline stays frozen.
      - The sign-off command's ``faults`` check has no entry, so no own check is seen to fail in it.
      - minor
      - Eight ``[[fault]]`` entries in ``signoff/bse.toml``, one for each own check, with build steps in ``tests/faults/``; the three that need the routed layout or the abstract run only with a release.
-     - ``signoff run --only faults``: 5 of 5 passed; the three release faults were tried on stand-in files only
+     - the sign-off command's ``faults`` check: 5 of 5 passed in signoff-7; the three release faults run only in a release run
      - passes; release faults not yet run in a release
