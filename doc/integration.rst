@@ -3,32 +3,35 @@ Morehead-BSE block selector: integration
 
 The block selector ``bse`` is one flat, hardened ASAP7 block of 159.192 um by
 254.880 um, an outline frozen with the RTL. It holds 49,946 placed cells
-(signoff-6) and eight SRAM macros. It runs on the core clock ``clk`` (833 ps) and on the
-settings ring clock ``ring_clk`` (10 ns, asynchronous to ``clk``). The chip
-carries sixteen copies, one beside each attention engine. The tensor engine
-abuts the block's west edge, the gather engine takes indices from its east
-edge, and the settings ring and scan run along its south edge. This document
-tells you what you receive, how the block connects to your top level, and
-which figures you can rely on. Port behaviour is specified in *Morehead-BSE
-block selector: interface*.
+(signoff-7) and eight SRAM macros. It runs on the core clock ``clk``
+(833 ps) and on the settings ring clock ``ring_clk`` (10 ns, asynchronous
+to ``clk``). The chip carries sixteen copies, one beside each attention
+engine. The tensor engine abuts the block's west edge, the gather engine
+takes indices from its east edge, and the settings ring and scan run along
+its south edge. This document tells you what you receive, how the block
+connects to your top level, and which figures you can rely on. Port
+behaviour is specified in *Morehead-BSE block selector: interface*.
 
-Every figure names the run that gave it. Two whole sign-off runs judged the
-block: signoff-5 on the layout of commit b87cffa, and signoff-6 on the layout
-of commit aa31156, which make also builds from commit d0bdb31 (that commit
-changes only bench files). The layout of signoff-6 differs from signoff-5's
-only around the hold buffers of the last repair stage, which loads the fast
-corner alone (it added 34 hold buffers, resized 29 earlier ones, moved 28
-hold buffers and one query slot register by at most 4.3 um, and routed the
-nets at these cells again), while the signal pins, the supply straps and the
-clock tree's cells and connections are the same in the final DEFs of both
-runs. Figures of signoff-6 name signoff-6. Figures that could not be
-read again for signoff-6, such as the per-port slacks, the clock slew, the
-reset bounds, the IR drop per rail and the pin spans, are signoff-5's and
-name it. Figures named after one of the project's own checks (``make
-scan-flush``, ``make latency-sim``, ``make check-reserved-tracks``) come from
-that check run on the final netlist or DEF of signoff-6. Pin and strap
-positions are read from the final DEF and the abstract. Section "What is
-signed off" gives the verdict of signoff-6, which is not a pass.
+Every figure names the run that gave it. The figures of the sign-off come
+from signoff-7, the whole sign-off run (``make signoff RECORD=1``) on the
+layout that make builds from commit e743613. No stage was rebuilt for it,
+because no commit between aa31156 and e743613 changed an input of a stage
+(they changed bench files, the pending list, run records and documents). The
+layout is therefore the one that signoff-6 judged, and signoff-7 supersedes
+signoff-5 and signoff-6 for every figure that it gives. The layout of
+signoff-5 (commit b87cffa) differs from it only around the hold buffers of
+the last repair stage, which loads the fast corner alone (it added 34 hold
+buffers, resized 29 earlier ones, moved 28 hold buffers and one query slot
+register by at most 4.3 um, and routed the nets at these cells again). The
+signal pins, the supply straps and the clock tree's cells and connections
+are the same in the final DEFs of both runs. The one figure of signoff-5
+still given here, its hold at FF before that stage, names signoff-5
+(section "Hold margin for flat timing"). Figures named after one of the
+project's own checks (``make scan-flush``, ``make latency-sim``, ``make
+check-reserved-tracks``) come from that check run on the final netlist or
+DEF after signoff-7, in the same ``make signoff``. Pin and strap positions
+are read from the final DEF and the abstract. Section "What is signed off"
+gives the verdict of signoff-7.
 
 
 What you receive
@@ -87,7 +90,7 @@ abstract against the final DEF:
   on the edge of its interface,
 * every M8 and M9 supply strap of the layout is a pin shape of its net, and
   the rest of M8 and M9 is obstructed, with a clearance of 0.080 um around
-  each pin. On the layout of signoff-6 the abstract has 46 ``VDD`` and 47
+  each pin. On the layout of signoff-7 the abstract has 46 ``VDD`` and 47
   ``VSS`` pins on M8 and 14 ``VDD`` and 15 ``VSS`` pins on M9.
 
 The second check times each timing view in a top of its own. The top places
@@ -125,9 +128,8 @@ Pins
 
 The signal pins, by edge and layer, are listed below. Positions are pin
 centres in um from the block's lower left corner, as the final DEF of
-signoff-5 gives them. The final DEF of signoff-6 has the same pins, and its
-abstract agrees with it on all 741 signal pins. No pin lies on the north
-edge.
+signoff-7 gives them. The abstract agrees with that DEF on all 741 signal
+pins. No pin lies on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -193,18 +195,18 @@ to ``clk``, and give the two clocks no timing relation at the top. The
 constraints bound every path between the clocks within one core period
 (833 ps, clock latency ignored) and check no hold between them. Every
 crossing ends in a two-flop synchronizer or in a register loaded only while a
-synchronized request holds its source still. Signoff-5's crossing check found
+synchronized request holds its source still. Signoff-7's crossing check found
 37 crossings, each of a listed kind: 2 from ``rst_n``, 1 from
 ``ring_rst_n``, 3 for the request, acknowledge and loaded flag, and 31 bits
 of the holding register.
 
-The clock trees reach 9,970 clock pins (9,962 flops and the eight SRAMs). The
-insertion delay of each clock, as signoff-5 timed it in the functional mode,
-is given below. The view checks after signoff-6 read the same mean, earliest
-and latest arrivals from signoff-6 at every corner. An arrival is the register clock pin's arrival midway
-between early and late. The port budgets count from the mean arrival, and
-the largest deviation from the mean is the sign-off's port skew. The scan
-shift mode gives the same arrivals.
+The clock trees reach 9,970 clock pins (9,962 flops and the eight SRAMs) in
+signoff-7. The insertion delay of each clock, as signoff-7 timed it in the
+functional mode, is given below. The view checks after signoff-7 read the
+same mean, earliest and latest arrivals at every corner. An arrival is the
+register clock pin's arrival midway between early and late. The port
+budgets count from the mean arrival, and the largest deviation from the mean
+is the sign-off's port skew. The scan shift mode gives the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +230,7 @@ shift mode gives the same arrivals.
      - 9,859
      - 178.0
      - 169.4 to 186.7
-     - 17.3
+     - 17.4
      - 8.7 (limit 41.65)
    * - ``clk``
      - FF
@@ -260,9 +262,10 @@ shift mode gives the same arrivals.
      - 1.8 (limit 500)
 
 Spreads and deviations are taken from the unrounded arrivals. The worst clock
-slew at TT in signoff-5 was 26.8 ps (limit 60 ps). Balance your ``clk`` tree so that the
-registers of the tensor and gather engines that talk to the block see the
-edge at the block's mean arrival. The port budgets below assume exactly that.
+slew at TT in signoff-7 was 26.8 ps (limit 60 ps). Balance your ``clk``
+tree so that the registers of the tensor and gather engines that talk to the
+block see the edge at the block's mean arrival. The port budgets below
+assume exactly that.
 
 
 Resets
@@ -288,7 +291,7 @@ clocks must run during a reset.
 
 The constraints bound each reset within one core period (833 ps, of which
 333 ps are taken as lying outside the block) to its synchronizers and check
-no hold on it. Signoff-5 left 142.9 ps of that bound on ``rst_n`` and
+no hold on it. Signoff-7 left 142.9 ps of that bound on ``rst_n`` and
 266.5 ps on ``ring_rst_n`` at SS. What each reset clears, the first access
 after each and the time that new settings take to reach the core are given
 in *Morehead-BSE block selector: interface*, section "Resets".
@@ -360,12 +363,8 @@ modes, a minimum delay outside of 0 ps on every port, and 10 fF on every
 output in the shift mode. Cells and nets are derated by 5%, and the SRAMs'
 cell delays by 10%.
 
-The worst slack that signoff-5 reported at each port in the functional mode
-follows. Signoff-6's worst hold over all ports and endpoints was +10.1 ps
-(functional mode, all corners), so every hold figure of this table under
-10.1 ps, the query port's 4.4 ps at FF among them, was at least 10.1 ps in
-signoff-6. Signoff-6's worst setup was the same +14.3 ps at SS on
-``idx_ready``. A positive slack is what the block leaves beyond the budget: an
+The worst slack that signoff-7 reported at each port in the functional mode
+follows. A positive slack is what the block leaves beyond the budget: an
 input may arrive that much later (setup) or change that much before the edge
 (hold), and an output leaves your path that much more of the period (setup)
 or changes that much after the edge (hold). The sign-off reports the worst
@@ -383,47 +382,47 @@ by a worse path shows no slack of its own.
      - Hold TT (ps)
      - Hold FF (ps)
    * - ``key_valid``, ``key_data``
-     - 30.9
+     - 31.0
      - 168.7
-     - 245.8
-     - 29.5
-     - 18.8
-     - 10.5
+     - 245.4
+     - 39.8
+     - 19.9
+     - 10.1
    * - ``key_ready``
      - 161.0
-     - 252.3
-     - 303.7
+     - 252.4
+     - 304.0
      - 246.2
      - 173.5
-     - 131.6
+     - 131.9
    * - ``qry_valid``, ``qry_data``
      - 32.1
      - 176.9
-     - 255.2
-     - 13.7
-     - 7.8
-     - 4.4
+     - 254.9
+     - 37.3
+     - 21.0
+     - 12.0
    * - ``qry_ready``
      - 269.7
      - 339.0
-     - 376.9
+     - 377.2
      - 159.3
      - 106.0
-     - 75.2
+     - 75.5
    * - ``idx_ready``
      - 14.3
      - 138.6
-     - 204.7
+     - 204.3
      - 119.6
      - 71.9
-     - 46.8
+     - 46.5
    * - ``idx_valid``, ``idx_data``
      - 195.3
      - 260.3
-     - 295.8
+     - 296.2
      - 111.3
      - 74.4
-     - 52.6
+     - 52.9
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - 4,435.9
      - 4,520.9
@@ -440,18 +439,18 @@ by a worse path shows no slack of its own.
      - 85.4
    * - ``scan_in``
      - 179.9
-     - 280.1
-     - 334.6
-     - 41.4
-     - 22.6
-     - 11.3
+     - 280.0
+     - 334.2
+     - 51.1
+     - 28.0
+     - 15.3
    * - ``scan_out``
-     - 138.2
+     - 138.1
      - 246.3
-     - 306.0
-     - 148.3
+     - 306.3
+     - 148.2
      - 96.1
-     - 65.2
+     - 65.5
    * - ``scan_ring_in``
      - 9,219.7
      - 9,268.4
@@ -469,15 +468,15 @@ by a worse path shows no slack of its own.
    * - ``scan_en``
      - 46.2
      - 164.6
-     - 229.1
+     - 228.7
      - 46.2
      - 38.1
      - 29.8
 
 ``idx_ready`` into the threshold unit's skid buffer is the block's worst
-setup path at SS, with 14.3 ps beyond its 417 ps budget in signoff-5 and in
-signoff-6. In signoff-5 ``qry_data[71]`` was its worst hold path at every
-corner (next section). The setup slacks of
+setup path at SS, with 14.3 ps beyond its 417 ps budget in signoff-7.
+``key_data[303]`` into a key register of lane 5 in cluster 4 is the block's
+worst hold path at TT and FF (next section). The setup slacks of
 ``scan_ring_in`` and ``scan_ring_out`` come near the whole 10 ns period,
 because their functional budget is 333 ps on a 10 ns clock.
 
@@ -490,15 +489,19 @@ timed alone. The flow therefore repairs hold with 6 ps of margin, and 10 ps
 more on the SRAM inputs, so that the block keeps at least 6 ps of hold at FF
 for your flat timing.
 
-Signoff-6 keeps that margin. Its worst hold was +10.1 ps over all three
-corners in the functional mode. Signoff-5 did not: its worst hold at FF was
-4.4 ps, from ``qry_data[71]`` to ``u_qbuf.gen_slot[3].beat_reg[71]``. The
-flow's earlier routed stages load the slow and fast corners in one session,
-and there the port budgets count from one reference register for both
-corners, which read port hold better than the sign-off does. The last routed
-stage, ``flow/hold_fast.tcl``, loads the fast corner alone, as the sign-off
-does, and repairs hold in both modes with the 6 ps margin. On the layout of
-signoff-6 it added 34 cells.
+Signoff-7 keeps that margin. Its worst hold over all three corners, in both
+modes, was +10.1 ps at FF, from ``key_data[303]`` to
+``u_scorer.gen_cluster[4].u_cluster.gen_lane[5].u_lane.key_reg[7]``.
+Signoff-5, on the layout before the last repair stage, did not keep it. Its
+worst hold at FF was 4.4 ps, from ``qry_data[71]`` to
+``u_qbuf.gen_slot[3].beat_reg[71]``. That figure is signoff-5's, because
+signoff-7 timed the layout after that stage. The flow's earlier routed
+stages load the slow and fast corners in one session, and there the port
+budgets count from one reference register for both corners, which read port
+hold better than the sign-off does. The last routed stage,
+``flow/hold_fast.tcl``, loads the fast corner alone, as the sign-off does,
+and repairs hold in both modes with the 6 ps margin. On the layout of
+signoff-6 and signoff-7 it added 34 cells.
 
 
 Scan
@@ -507,7 +510,7 @@ Scan
 The block has full scan with clock gating: 9,962 scan flops and 69 clock
 gates. Its chains are stitched by location after placement and never cross
 between clock domains, so they need no lock-up latch. ``make scan-flush`` on
-the final netlist of signoff-6 traced the chains below and shifted a pattern
+the final netlist of signoff-7 traced the chains below and shifted a pattern
 through all of them with no mismatch.
 
 .. list-table::
@@ -571,7 +574,7 @@ cut wide and stand on kept M7 tracks, so no supply metal lies on a reserved
 M7 track.
 
 The abstract gives the M9 straps and the M8 straps as the supply pins (on
-the layout of signoff-6: 14 ``VDD`` and 15 ``VSS`` pins on M9, 46 ``VDD`` and
+the layout of signoff-7: 14 ``VDD`` and 15 ``VSS`` pins on M9, 46 ``VDD`` and
 47 ``VSS`` pins on M8), and obstructs the rest of M8 and M9 (0.080 um clear
 of each pin). Your top
 connects on M9 only, because the M8 straps stop inside the block. Connect in
@@ -614,7 +617,7 @@ points, will see more drop inside the block than stated below.
 The specification allows a static drop of 2% on each rail, at SS with 3 mW
 per SRAM. The drops of the levels of a hierarchy add, so the 2% (12.6 mV of
 0.63 V) is shared between the block and your top. The drop from your bumps to
-the points above must fit in what the block leaves. Signoff-5's IR check,
+the points above must fit in what the block leaves. Signoff-7's IR check,
 with ideal supplies at the feed points and the power of the testbench's
 sustained workload at SS (71.7 mW, 51.1 mW of it in the SRAMs), gave:
 
@@ -660,7 +663,7 @@ vertically, at a pitch of 0.064 um with 0.032 um wires.
 The abstract leaves each reserved track open for 0.048 um on either side of
 its centre, so a bus wire on it keeps the layer's 0.032 um spacing to the
 obstruction. The tracks that the block uses are obstructed over its full
-height. ``make check-reserved-tracks`` on the final DEF of signoff-6 found no
+height. ``make check-reserved-tracks`` on the final DEF of signoff-7 found no
 shape within 0.048 um of a reserved track among 15,358 signal shapes and
 10,086 supply shapes on M7.
 
@@ -681,7 +684,7 @@ SRAM timing views
 
 The SRAM macros have typical-only timing views. The constraints derate their
 cell delays by 10% at every corner, twice the 5% of the other cells, and
-every figure on a path through an SRAM is an estimate. In signoff-5 these
+every figure on a path through an SRAM is an estimate. In signoff-7 these
 were the worst setup path inside the block at SS (16.5 ps, from
 ``u_estore.u_sram_e0.u_ram`` read data to ``u_softmax.saturate[1]``) and the
 worst hold into an SRAM at FF (30.4 ps, into the write address of
@@ -725,10 +728,10 @@ Index port latency
 index of a row leaves at most 9,009 ``clk`` cycles after the row's last key
 beat is accepted, while ``idx_ready`` is 1: 9 cycles until the row's last
 estimate is written and 9,000 until its last index leaves. The testbench in
-signoff-6 measured 7,327 cycles for a row of 1,024 key blocks with every
+signoff-7 measured 7,327 cycles for a row of 1,024 key blocks with every
 index selected, 16 cycles per estimate and 16,384 cycles from a full row's
 first key beat to the next row's. ``make latency-sim`` on the final netlist
-of signoff-6, without cell delays, wrote every estimate 8 cycles after its
+of signoff-7, without cell delays, wrote every estimate 8 cycles after its
 last key beat and sent a row's last index at most 7,486 cycles after its last
 estimate (seven rows). While ``idx_ready`` is 0 the selection waits, and
 nothing is lost.
@@ -737,24 +740,47 @@ nothing is lost.
 What is signed off
 ------------------
 
-Signoff-6 ended in SIGNOFF FAIL. Of its checks, 28 passed and five did not
-apply (frozen, antenna, rebuilt, levels and record). It failed only its
-coverage check, which could not build the RTL alone with the SRAM models'
-bench checkers (``MODMISSING`` on the checker module). Commit
-d0bdb31 lets the models include their checkers themselves; it changes only
-bench files, so make builds the same layout from it. No whole sign-off run on
-d0bdb31 has finished yet, so the block is not signed off. The README gives
-the sign-off state, the targets against the measured results and every item
-still open, so read it before you rely on a figure here. Signoff-6's worst
-slacks in the functional mode were +14.3 ps of setup at SS (``idx_ready`` to
-``u_thresh.skid_valid``) and +10.1 ps of hold over all three corners. Its
-figures line gave 7,578 um2 of standard cells, 71.7 mW and 38,622 cells at
-synthesis.
+Signoff-7 ended in SIGNOFF PASS on the layout that make builds from commit
+e743613::
 
-The worst slacks per corner and mode are those of signoff-5, whose layout
-differs only at the hold buffers named in the introduction. Its functional
-hold figures are superseded by signoff-6's +10.1 ps. Signoff-6's shift-mode
-slacks per corner could not be read again:
+    SIGNOFF PASS bse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every goal of the limits was measured and met. The five checks that did not
+apply had nothing to judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Why it did not apply
+   * - ``frozen``
+     - The configuration freezes nothing.
+   * - ``antenna``
+     - The kit has no antenna rules.
+   * - ``rebuilt``
+     - No rebuilt view is listed.
+   * - ``levels``
+     - The block contains no hardened block.
+   * - ``record``
+     - The run wrote its 16 figures to ``runs/signoff.csv`` instead of comparing them.
+
+Those figures are recorded at commit ec781dd, and later runs are held to
+them within 2%. The view checks (``make views``) and the project's own
+checks (``make own-checks``) ran after the sign-off on the same layout, in
+the same ``make signoff``, and all passed. The block is signed off at this
+layout.
+
+Release 1.0, a ``make signoff RELEASE=1`` run from a clean checkout with an
+empty build folder, has not been made yet. The README gives the release
+state, the targets against the measured results and every item still open,
+so read it before you rely on a figure here.
+
+Signoff-7's worst slacks in the functional mode were +14.3 ps of setup at SS
+(``idx_ready`` to ``u_thresh.skid_valid``) and +10.1 ps of hold at FF
+(``key_data[303]`` to a lane key register). Its figures line gave 7,578 um2
+of standard cells, 71.7 mW and 38,622 cells at synthesis. The worst slacks
+per corner and mode follow. They are the slack check's figures for register
+and input paths. The output paths are in the port table above.
 
 .. list-table::
    :header-rows: 1
@@ -768,26 +794,27 @@ slacks per corner could not be read again:
      - setup
      - +14.3 ps
      - +138.6 ps
-     - +204.7 ps
+     - +204.3 ps
    * - functional
      - hold
-     - +13.7 ps
-     - +7.8 ps
-     - +4.4 ps
+     - +35.5 ps
+     - +19.9 ps
+     - +10.1 ps
    * - scan shift
      - setup
      - +142.9 ps
      - +247.5 ps
-     - +302.8 ps
+     - +302.4 ps
    * - scan shift
      - hold
-     - +13.7 ps
-     - +7.8 ps
-     - +4.4 ps
+     - +35.5 ps
+     - +19.9 ps
+     - +10.1 ps
 
-In signoff-6 the static IR drop, DRC, LVS and the routing checks passed. DRC
-judged no marker, and left 62,210 markers in 13 rules that stock blocks break
-too. The kit has no LVS deck, so the sign-off traced the GDS's metal and vias to the
-cells' pins and found no open or short. The router left no violation. Figures
-from the flow's own stages are the place-and-route tool's, not the
-sign-off's.
+In signoff-7 the static IR drop, DRC, LVS and the routing checks passed. The
+DRC deck ran 258 rules on 84 of the die's 416 windows. It judged no marker,
+and left 62,210 markers in 13 rules that stock blocks break too. The kit has
+no LVS deck, so the sign-off traced the GDS's metal and vias to the cells'
+pins and found no open or short (0 of 55,206 nets open). The router left no
+violation. Figures from the flow's own stages are the place-and-route
+tool's, not the sign-off's.
