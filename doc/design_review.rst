@@ -188,5 +188,5 @@ view and own checks that followed it.
      - The sign-off command's ``faults`` check has no entry, so no own check is seen to fail in it.
      - minor
      - Eight ``[[fault]]`` entries in ``signoff/bse.toml``, one for each own check, with build steps in ``tests/faults/``; the three that need the routed layout or the abstract run only with a release.
-     - the sign-off command's ``faults`` check: 5 of 5 passed in signoff-7; the three release faults run only in a release run
-     - passes; release faults not yet run in a release
+     - the sign-off command's ``faults`` check: 5 of 5 passed in signoff-7, and 8 of 8 with the three release faults in the release run release-1.0 (``runs/release-1.0.rst``)
+     - passes

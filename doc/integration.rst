@@ -770,10 +770,13 @@ checks (``make own-checks``) ran after the sign-off on the same layout, in
 the same ``make signoff``, and all passed. The block is signed off at this
 layout.
 
-Release 1.0, a ``make signoff RELEASE=1`` run from a clean checkout with an
-empty build folder, has not been made yet. The README gives the release
-state, the targets against the measured results and every item still open,
-so read it before you rely on a figure here.
+Release 1.0 is commit 966312f. Its release run, ``make signoff RELEASE=1``
+on a fresh clone with an empty build folder, rebuilt the same layout (final
+DEF and netlist byte-identical to signoff-7's) and ended in SIGNOFF PASS
+with nothing open; every main figure equalled signoff-7's, and the view and
+own checks passed (``runs/release-1.0.rst``). The README gives the targets
+against the measured results and the known limits, so read it before you
+rely on a figure here.
 
 Signoff-7's worst slacks in the functional mode were +14.3 ps of setup at SS
 (``idx_ready`` to ``u_thresh.skid_valid``) and +10.1 ps of hold at FF

@@ -29,6 +29,8 @@ signoff-6       aa31156   whole sign-off    +14.3 ps    0        +10.1 ps       
                           (FAIL: coverage)
 signoff-7       e743613   whole sign-off    +14.3 ps    0        +10.1 ps         0         0      7,578
                           SIGNOFF PASS
+release-1.0     966312f   release sign-off  +14.3 ps    0        +10.1 ps         0         0      7,578
+                          SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -36,4 +38,4 @@ signoff-7       e743613   whole sign-off    +14.3 ps    0        +10.1 ps       
 
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
-(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``.
+(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``.
