@@ -1,12 +1,26 @@
 # bse build
 
-BUILD = build
+# Speed grade: empty for level bse at 1.2 GHz, into build/; GRADE=1250 for level bse_1250 at 1.25 GHz, into
+# build/1250/, with its own stamps, so that neither grade rebuilds or overwrites the other
+GRADE =
+LEVEL = bse$(if $(GRADE),_$(GRADE))
+BUILD = build$(if $(GRADE),/$(GRADE))
+DESIGN_FILE = $(if $(GRADE),design_$(GRADE).json,design.json)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+# The grade's core period and core port budgets (ps), which the constraints read, from the level's sign-off
+# configuration; every tool that reads the constraints gets them, and every stage's stamp holds them
+GRADE_VARS := $(shell python3 tools/grade.py vars $(SIGNOFF_CONFIG))
+ifeq ($(GRADE_VARS),)
+$(error no constraint variables in $(SIGNOFF_CONFIG))
+endif
+$(foreach assignment,$(GRADE_VARS),$(eval export $(assignment)))
+
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bse.v
 PNR_DIR = $(BUILD)/pnr
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
-SIGNOFF_CONFIG = signoff/bse.toml
 MODEL_FILES = $(wildcard tb/models/*.v)
 
 # Lane count, empty for the RTL's own
@@ -20,8 +34,8 @@ all: synth
 include tools/tools.mk
 include tools/checks.mk
 
-# Read a field of design.json, lists as words
-design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+# Read a field of the level's design file, lists as words
+design = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_FILE)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 RTL_FILES = $(call design,["files"])
 BENCH_TOP = $(call design,["bench"]["top"])
 BENCH_FILES = $(call design,["bench"]["files"])
@@ -33,7 +47,7 @@ BENCH_DEFINES = $(addprefix +define+,$(call design,["bench"]["defines"]))
 # Stages depend on these files, so they redo on a change of content and never on dates alone.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' '$(3)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
+	@{ printf '%s\n' '$(3) $(GRADE_VARS)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -69,7 +83,7 @@ bench:
 	rm -rf $(BUILD)/sim && mkdir -p $(BUILD)/sim
 	$(VERILATOR) --timescale $(BENCH_TIMESCALE) --Mdir $(BUILD)/sim --top-module $(BENCH_TOP) -o bench $(BENCH_DEFINES) \
 	    $(BENCH_FILES) $(RTL_FILES) $(MODEL_FILES) > $(BUILD)/sim/build.log 2>&1 || { tail -n 30 $(BUILD)/sim/build.log; exit 1; }
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt
 	while read -r words; do \
 	    echo "bench run: $$words"; \
 	    $(BUILD)/sim/bench $$words +period_ns=$(PERIOD_NS) +verilator+quiet > $(BUILD)/sim/run.log 2>&1; \

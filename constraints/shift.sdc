@@ -1,5 +1,13 @@
 # bse scan shift mode constraints (ps, fF)
 
+# Speed grade
+# The core period and the core ports' budgets (ps) are the grade's. Each level's sign-off configuration sets them
+# as variables of every mode, and the flow exports the same values from that configuration (tools/grade.py), so
+# both grades read these constraints.
+set bse_period $::env(BSE_PERIOD_PS)
+set bse_core_budget $::env(BSE_CORE_BUDGET_PS)
+set bse_gather_budget $::env(BSE_GATHER_BUDGET_PS)
+
 # Core clock, at the scan shift rate
 create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -63,22 +71,22 @@ set_input_delay {*}$ring -max 2000 -add_delay [get_ports scan_en]
 # rst_n enters a synchronizer in each domain, ring_rst_n one in the ring domain. The input delays only give
 # their paths a clock: the bound below judges them, and counts the delay outside in its one core period.
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$core -max 333 [get_ports rst_n]
+set_input_delay {*}$core -max $bse_core_budget [get_ports rst_n]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports rst_n]
-set_input_delay {*}$ring -max 333 -add_delay [get_ports rst_n]
+set_input_delay {*}$ring -max $bse_core_budget -add_delay [get_ports rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -max 333 [get_ports ring_rst_n]
+set_input_delay {*}$ring -max $bse_core_budget [get_ports ring_rst_n]
 
 # Bound the resets within one core period and take off hold, which the synchronizers make meaningless
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_max_delay $bse_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, so the functional crossings keep their bound of one core period and lose
 # hold. The bound starts at registers, so it leaves scan_en, with 2 ns outside, to each domain's own clock.
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay $bse_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay $bse_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
 

@@ -23,7 +23,7 @@ views: $(VIEW_FILES)
 	python3 scripts/check_abstract_tracks.py --lef $(VIEWS_DIR)/bse.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --def $(FINAL_DEF) --platform $(PLATFORM_DIR)
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/bse.lef --work $(VIEWS_DIR)/check --signoff $(VIEWS_SIGNOFF) \
-	    --layout $(FINAL_DEF) --platform $(PLATFORM_DIR) $(VIEW_LIBS)
+	    --layout $(FINAL_DEF) --platform $(PLATFORM_DIR) --period $(BSE_PERIOD_PS) $(VIEW_LIBS)
 	ls -l $(VIEW_FILES)
 
 # Copy the layout, netlist and parasitics of the final stage
@@ -46,14 +46,19 @@ $(VIEWS_DIR)/bse.lef: $(FINAL_LEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Copy the constraints of each mode
-$(VIEWS_DIR)/bse_func.sdc: $(FUNC_SDC)
+# Write the constraints of each mode: the grade's variables, then the constraints as the sign-off reads them
+define view_sdc
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	{ echo "# $(LEVEL) $(2) mode constraints, written by make views: the grade's variables, then $(1)"; \
+	  for assignment in $(GRADE_VARS); do echo "set ::env($${assignment%%=*}) $${assignment#*=}"; done; \
+	  cat $(1); } > $@
+endef
 
-$(VIEWS_DIR)/bse_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/bse_func.sdc: $(FUNC_SDC) $(SIGNOFF_CONFIG)
+	$(call view_sdc,$(FUNC_SDC),functional)
+
+$(VIEWS_DIR)/bse_shift.sdc: $(SHIFT_SDC) $(SIGNOFF_CONFIG)
+	$(call view_sdc,$(SHIFT_SDC),scan shift)
 
 # Write the timing view of one corner, in a session with only that corner's libraries
 $(VIEWS_DIR)/bse_%.lib: $(PNR_DIR)/7_final.odb $(FINAL_SPEF) $(VIEW_SCRIPTS)

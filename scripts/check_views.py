@@ -26,8 +26,9 @@ LOADS = {"key_ready": 4.0, "qry_ready": 4.0}
 DEFAULT_LOAD = 10.0
 
 # Clock periods of the top (ps) and the derate on every cell and net, as in the functional constraints
-# The comparison itself takes periods, uncertainties, budgets and reference registers from the sign-off's record.
-CLOCK_PERIODS = {"clk": 833.0, "ring_clk": 10000.0}
+# The core period is the grade's (--period). The comparison itself takes periods, uncertainties, budgets and
+# reference registers from the sign-off's record.
+CLOCK_PERIODS = {"clk": None, "ring_clk": 10000.0}
 DERATE = 0.05
 MODE = "func"
 
@@ -39,10 +40,10 @@ INTERFACES = (
     ("ring", r"^ring_(shift|update|in|out)$", "ring_clk"),
 )
 
-# Tolerance of every compared figure (ps): 2% of the core period, as the sign-off's record allows a slack to move
+# Tolerance of every compared figure: 2% of the core period, as the sign-off's record allows a slack to move
 # The view comes from the flow's extraction and the sign-off extracts its own: timed on each, one query input of the
 # final layout moved by 10 ps at SS. Ring figures are held to the same tolerance, not to 2% of their period.
-TOLERANCE_PS = 0.02 * 833.0
+TOLERANCE_SHARE = 0.02
 
 # Timer script: read the view, list the arcs of each port, then time the top
 # The clocks are propagated, as at a top with its tree built. The view holds its delay arcs without the block's
@@ -485,8 +486,12 @@ def main():
     parser.add_argument("--signoff", required=True, help="output folder of the whole sign-off run of this layout")
     parser.add_argument("--layout", required=True, help="final DEF that the views come from")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--period", required=True, type=float, help="core clock period of the grade (ps)")
     parser.add_argument("libs", nargs="+", help="timing views, named bse_CORNER.lib")
     args = parser.parse_args()
+    global TOLERANCE_PS
+    CLOCK_PERIODS["clk"] = args.period
+    TOLERANCE_PS = TOLERANCE_SHARE * args.period
     checks = Checks()
     pins = lef_pins(args.lef)
     checks.result("abstract ports", bool(pins), "%d signal pins in %s" % (len(pins), args.lef))
