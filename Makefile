@@ -27,7 +27,7 @@ MODEL_FILES = $(wildcard tb/models/*.v)
 LANES =
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint model cases bench synth early equiv equiv-synth signoff-ci ci own-checks signoff FORCE
+.PHONY: all rtl-lint model cases bench synth early equiv equiv-synth signoff-ci ci own-checks signoff check-grades FORCE
 
 all: synth
 
@@ -118,8 +118,18 @@ early: $(PLACED_DEF)
 signoff-ci:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Everything that CI runs
-ci: check-tools signoff-ci bench place equiv early check-floorplan latency-32
+# Each grade's design file is design.json with the grade's core clock, written by tools/grade.py
+GRADE_CONFIGS = signoff/bse_1250.toml
+check-grades:
+	for config in $(GRADE_CONFIGS); do \
+	    level=$$(basename $$config .toml); \
+	    python3 tools/grade.py design $$config design_$${level#bse_}.json --check || exit 1; \
+	done
+
+# Everything that CI runs: level bse in full, and for level bse_1250 its design file, lock, bench, coverage and
+# mutants, and its placement held to the constraints and floorplan targets
+ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan latency-32
+	$(MAKE) GRADE=1250 signoff-ci place early check-floorplan
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
