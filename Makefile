@@ -157,3 +157,15 @@ signoff: final view-files
 	$(MAKE) views || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Release run of both grades, one whole sign-off at a time: level bse, then level bse_1250, each as a release
+# with its views and own checks; it fails if either fails
+RELEASE_GRADES = 1250
+.PHONY: release
+release:
+	status=0; \
+	$(MAKE) signoff RELEASE=1 || status=1; \
+	for grade in $(RELEASE_GRADES); do \
+	    $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
+	done; \
+	exit $$status
