@@ -12,6 +12,11 @@ its south edge. This document tells you what you receive, how the block
 connects to your top level, and which figures you can rely on. Port
 behaviour is specified in *Morehead-BSE block selector: interface*.
 
+The block comes in two speed grades from one commit: level ``bse`` at
+833 ps, which the sections below describe, and level ``bse_1250`` at 800 ps
+(1.25 GHz), whose own figures are in section "Speed grade 1.25 GHz (level
+``bse_1250``)".
+
 Every figure names the run that gave it. The figures of the sign-off come
 from signoff-7, the whole sign-off run (``make signoff RECORD=1``) on the
 layout that make builds from commit e743613. No stage was rebuilt for it,
@@ -821,3 +826,279 @@ no LVS deck, so the sign-off traced the GDS's metal and vias to the cells'
 pins and found no open or short (0 of 55,206 nets open). The router left no
 violation. Figures from the flow's own stages are the place-and-route
 tool's, not the sign-off's.
+
+
+Speed grade 1.25 GHz (level ``bse_1250``)
+-----------------------------------------
+
+Level ``bse_1250`` is the same block at a core clock of 800 ps (1.25 GHz),
+for a faster memory bin. Its RTL, outline (159.192 x 254.880 um), pin edges
+and layers, M7 reservation, supply straps and bump pattern, modes, scan and
+clock gating are those of level ``bse``, and every section above holds for
+it except for the figures given here. ``make GRADE=1250 view-files`` writes
+its views into ``build/1250/views`` under the same file names; take the
+views of the grade you integrate, not a mix. Both levels are built from one
+commit; each section above names the figures of ``bse``.
+
+The figures of this section come from signoff-8, the whole sign-off run of
+level ``bse_1250`` (``make GRADE=1250 signoff RECORD=1``) on the layout that
+make builds from the flow's inputs of commit d7603f1, and from the view and
+own checks that ran after it in the same make (``runs/signoff-8.rst``).
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+``clk`` is 800 ps with 25 ps of setup and 8 ps of hold uncertainty, as at
+1.2 GHz. ``ring_clk`` stays 10 ns, and the shift mode stays 5 ns on both
+clocks. Every crossing between the clocks, and each reset to its
+synchronizers, is bounded within one core period, 800 ps. The budgets
+outside keep the share of the period that they have at 1.2 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside, functional mode
+     - Budget outside, shift mode
+   * - ``key_*``, ``qry_*``
+     - 320 ps (40%)
+     - 2 ns
+   * - ``idx_*``
+     - 400 ps (50%)
+     - 2 ns
+   * - ``ring_*``
+     - 5 ns
+     - 2 ns
+   * - ``scan_in``, ``scan_out``, ``scan_ring_in``, ``scan_ring_out``, ``scan_en``
+     - 320 ps
+     - 2 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - 320 ps within the 800 ps bound
+     - 320 ps within the 800 ps bound
+
+Drivers, loads and derates are those of level ``bse``. The view files
+``bse_func.sdc`` and ``bse_shift.sdc`` of each grade begin with the grade's
+values of ``BSE_PERIOD_PS``, ``BSE_CORE_BUDGET_PS`` and
+``BSE_GATHER_BUDGET_PS``, which the constraints read.
+
+Mean register arrival
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from these arrivals (signoff-8, functional mode; the
+shift mode gives the same). Balance your ``clk`` tree to them when you
+integrate this grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Earliest to latest (ps)
+     - Largest deviation from the mean (ps)
+   * - ``clk``
+     - SS
+     - 239.7
+     - 231.8 to 251.5
+     - 11.7 (limit 40)
+   * - ``clk``
+     - TT
+     - 174.3
+     - 166.8 to 183.0
+     - 8.7 (limit 40)
+   * - ``clk``
+     - FF
+     - 137.5
+     - 128.7 to 145.6
+     - 8.8 (limit 40)
+   * - ``ring_clk``
+     - SS
+     - 155.5
+     - 152.0 to 156.1
+     - 3.5 (limit 500)
+   * - ``ring_clk``
+     - TT
+     - 116.3
+     - 115.5 to 117.2
+     - 0.9 (limit 500)
+   * - ``ring_clk``
+     - FF
+     - 93.9
+     - 92.9 to 96.0
+     - 2.0 (limit 500)
+
+The tree is six to seven levels deep from ``clk`` to a register (buffers
+and clock gates, ``scripts/clock_depth.py`` on the final netlist), one level
+more than at 1.2 GHz; the worst clock slew at TT was 26.6 ps (limit 60 ps).
+
+Port slack
+~~~~~~~~~~
+
+The worst slack at each port in the functional mode, beyond the budgets
+above, in ps (signoff-8's timing tables, read as for level ``bse``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``key_valid``, ``key_data``
+     - 96.7
+     - 207.6
+     - 265.2
+     - 49.7
+     - 31.5
+     - 19.1
+   * - ``key_ready``
+     - 279.5
+     - 331.9
+     - 363.0
+     - 136.6
+     - 95.1
+     - 71.4
+   * - ``qry_valid``, ``qry_data``
+     - 53.7
+     - 191.0
+     - 255.2
+     - 46.6
+     - 30.7
+     - 18.0
+   * - ``qry_ready``
+     - 257.1
+     - 325.0
+     - 365.1
+     - 152.0
+     - 98.3
+     - 69.1
+   * - ``idx_ready``
+     - 25.4
+     - 131.5
+     - 191.0
+     - 70.6
+     - 40.4
+     - 24.0
+   * - ``idx_valid``, ``idx_data``
+     - 197.2
+     - 253.8
+     - 287.7
+     - 112.6
+     - 75.0
+     - 54.8
+   * - ``ring_shift``, ``ring_update``, ``ring_in``
+     - 4,349.6
+     - 4,464.7
+     - 4,527.2
+     - 77.7
+     - 49.9
+     - 33.8
+   * - ``ring_out``
+     - 4,390.7
+     - 4,497.6
+     - 4,556.0
+     - 240.5
+     - 163.0
+     - 117.2
+   * - ``scan_in``
+     - 225.8
+     - 301.6
+     - 341.5
+     - 48.6
+     - 27.5
+     - 13.5
+   * - ``scan_out``
+     - 170.4
+     - 268.5
+     - 321.6
+     - 154.6
+     - 101.8
+     - 72.9
+   * - ``scan_ring_in``
+     - 9,228.0
+     - 9,277.4
+     - 9,306.8
+     - 55.5
+     - 30.0
+     - 15.5
+   * - ``scan_ring_out``
+     - 9,071.6
+     - 9,176.0
+     - 9,235.6
+     - 256.4
+     - 168.7
+     - 118.5
+   * - ``scan_en``
+     - 25.8
+     - 143.1
+     - 205.2
+     - 46.1
+     - 38.0
+     - 30.9
+
+``idx_ready`` into the enable of the index unit's clock gate
+(``u_thresh.u_gate_index``) is the grade's worst setup path at every corner:
++25.4 ps at SS beyond its 400 ps budget. The gate sits high in the tree, so
+its clock arrives about 100 ps before the mean register arrival from which
+the budget counts. ``rst_n`` keeps 138.6 ps of its 800 ps bound at SS, and
+``ring_rst_n`` 227.2 ps. The timing views of the grade agree with the
+sign-off within 16.0 ps (2% of 800 ps) at every corner: ``make views`` timed
+each in a generated top, 38 of 38 checks passed, and the abstract passed 9
+of 9.
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bse_1250`` (signoff-8)
+     - ``bse`` (signoff-7), for comparison
+   * - Worst setup, functional, SS / TT / FF
+     - +25.4 / +131.5 / +191.0 ps
+     - +14.3 / +138.6 / +204.3 ps
+   * - Worst hold, functional, SS / TT / FF
+     - +38.6 / +22.4 / +10.7 ps
+     - +35.5 / +19.9 / +10.1 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +138.6 / +238.2 / +288.3 ps
+     - +142.9 / +247.5 / +302.4 ps
+   * - Worst hold, shift, SS / TT / FF
+     - +38.6 / +22.4 / +10.7 ps
+     - +35.5 / +19.9 / +10.1 ps
+   * - Worst hold path at FF
+     - scan path, lane key register ``key_reg[7]`` (cluster 3, lane 0) to query slot 1 ``beat_reg[21]`` SI
+     - ``key_data[303]`` to a lane key register
+   * - Placed standard cells (final netlist)
+     - 49,483 (39,223 at synthesis)
+     - 49,946 (38,622 at synthesis)
+   * - SLVT share (``make slvt-share``)
+     - 4.32%
+     - 5.98%
+   * - Static IR drop, VDD / VSS
+     - 1.20% (7.55 mV) / 1.53% (9.62 mV)
+     - 1.14% (7.21 mV) / 1.47% (9.28 mV)
+   * - Power at SS on the workload
+     - 74.5 mW (3.125 mW per SRAM)
+     - 71.7 mW (3 mW per SRAM)
+   * - M7 overflow, both global routes
+     - 0 and 0
+     - 0 and 0
+   * - Estimate latency, final netlist
+     - 8 cycles (bound 9)
+     - 8 cycles (bound 9)
+   * - Last index after the last estimate, final netlist
+     - 7,486 cycles (bound 9,000)
+     - 7,486 cycles (bound 9,000)
+
+Hold inside the grade keeps +10.7 ps at FF, above the 6 ps kept for flat
+timing at the top (section "Hold margin for flat timing"). The latency
+figures are in clock cycles, from zero-delay simulation of the final
+netlist, so they hold at either period. The top-level owner's steps of
+level ``bse`` hold for the grade with these figures: balance ``clk`` to the
+arrivals above, meet the budgets of this section, and supply the block
+through the M9 straps with the bump pattern that the IR figure assumes.

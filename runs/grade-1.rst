@@ -71,16 +71,16 @@ All corners and modes of the grade-1 layout, worst slack in ps, from the
 slack check of signoff-8 (the whole sign-off run on the same layout,
 ``runs/signoff-8.rst``):
 
-======  =====  =======  =====
-Mode    Corner Setup    Hold
-======  =====  =======  =====
-func    SS     +25.4    +38.6
-func    TT     +131.5   +22.4
-func    FF     +191.0   +10.7
-shift   SS     +138.6   +38.6
-shift   TT     +238.2   +22.4
-shift   FF     +288.3   +10.7
-======  =====  =======  =====
+======  ======  =======  =====
+Mode    Corner  Setup    Hold
+======  ======  =======  =====
+func    SS      +25.4    +38.6
+func    TT      +131.5   +22.4
+func    FF      +191.0   +10.7
+shift   SS      +138.6   +38.6
+shift   TT      +238.2   +22.4
+shift   FF      +288.3   +10.7
+======  ======  =======  =====
 
 In the ``--only timing`` run the slack, electrical and corner groups passed
 (36 of 36, 13 of 13, 11 of 11 items). That run was stopped during its
@@ -92,8 +92,14 @@ Diagnosis by class
 G-1, port paths. At 833 ps the worst was ``idx_ready`` to
 ``u_thresh.skid_valid`` (+14.3 ps), whose path carried a hold buffer on the
 port's input and two before the D pin (about 90 ps at SS). In grade-1 the
-same endpoint has +135.8 ps: the repair against 800 ps left no hold buffer
-on its setup branch, and its FF hold is +24.0 ps (+46.5 ps before).
+same endpoint has +135.8 ps, and its FF hold is +24.0 ps (+46.5 ps before).
+The netlists differ from synthesis on, since synthesis too met the 800 ps
+clock. The shortest cell chain from the port to the D pin (a walk of the
+final netlist, not a timed path) is, at 833 ps, a hold buffer, the input
+buffer, an inverter, a hold buffer, an AND3 and two hold buffers; in grade-1
+it is an SLVT input buffer, an SLVT inverter, an AO33x2 and two hold
+buffers. The hold buffer on the port's input is gone, and the two before
+the D pin remain.
 ``u_thresh.idx_valid`` from ``idx_ready`` has +114.1 ps (+21.6 ps before),
 ``u_qbuf.qry_ready_reg`` from ``qry_valid`` +67.6 ps (+32.1 ps), and
 ``u_scorer.key_ready_reg`` is no longer bound by ``key_valid``. The worst G-1
@@ -108,7 +114,13 @@ from a port; it meets the grade.
 G-2, estimate SRAM read to softmax. ``u_estore.u_sram_e1`` ``rd_out[33]`` to
 ``u_softmax.saturate[1]`` is +26.9 ps (e0 to ``saturate[2]`` +27.5 ps). The
 SRAM's clock-to-output carries the 10% derate of its typical-only view,
-which stays. Four endpoints lie under 33 ps; none misses.
+which stays. The softmax unit sits between the two estimate SRAMs: in the
+final DEF ``saturate[1]`` stands at (103.7, 143.6) um, while e1's read pins
+face east at x 111.2 um with ``rd_out[33]`` at y 76.6 um, and e0's
+``rd_out[65]`` is at y 187.5 um, with ``saturate[2]`` at (101.8, 142.6) um.
+The read data from e1 thus crosses about 75 um (Manhattan) and that from e0
+about 54 um; the worst path of the class is the longer one. Four endpoints lie under 33 ps; none misses, so the
+softmax placement is kept.
 
 Other SRAM reads. The query SRAM reads into the lanes fell from +91.7 to
 +26.9 ps, the largest move of any class. The worst, ``u_qbuf.u_sram_b0``

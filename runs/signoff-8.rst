@@ -29,18 +29,26 @@ faults were planted and caught; the three release faults run only with
 Figures
 -------
 
-Worst slack by mode and corner, in ps, with the path of each:
+Worst slack by mode and corner, in ps:
 
-======  =====  =======  ==============================================  ======  ==================================================
-Mode    Corner Setup    Setup path                                      Hold    Hold path
-======  =====  =======  ==============================================  ======  ==================================================
-func    SS     +25.4    ``idx_ready`` to ``u_thresh.u_gate_index`` ENA  +38.6   sorter stage 0 ``records[66]`` to ``records[34]`` SI
-func    TT     +131.5   ``idx_ready`` to ``u_thresh.u_gate_index`` ENA  +22.4   lane key ``key_reg[7]`` (cluster 3, lane 0) to query slot 1 ``beat_reg[21]`` SI
-func    FF     +191.0   ``idx_ready`` to ``u_thresh.u_gate_index`` ENA  +10.7   the same scan path
-shift   SS     +138.6   ``rst_n`` to the core reset synchronizer        +38.6   as in func
-shift   TT     +238.2   ``rst_n`` to the core reset synchronizer        +22.4   as in func
-shift   FF     +288.3   ``rst_n`` to the core reset synchronizer        +10.7   as in func
-======  =====  =======  ==============================================  ======  ==================================================
+======  ======  =======  ======
+Mode    Corner  Setup    Hold
+======  ======  =======  ======
+func    SS      +25.4    +38.6
+func    TT      +131.5   +22.4
+func    FF      +191.0   +10.7
+shift   SS      +138.6   +38.6
+shift   TT      +238.2   +22.4
+shift   FF      +288.3   +10.7
+======  ======  =======  ======
+
+The worst setup path in func is ``idx_ready`` to the enable of the index
+unit's clock gate, ``u_thresh.u_gate_index.u_cell/ENA``, at every corner; in
+shift it is ``rst_n`` to the core reset synchronizer's first stage,
+``u_ring.u_core_rst_sync.stage1``. The worst hold at TT and FF, in both modes,
+is a scan path: lane key register ``key_reg[7]`` of cluster 3, lane 0, to the
+SI pin of query slot 1's ``beat_reg[21]``. At SS it is a scan path in the
+sorter, stage 0 ``records[66]`` to ``records[34]`` SI.
 
 =====================================  =======================================================
 Figure                                 signoff-8
