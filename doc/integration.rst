@@ -838,7 +838,11 @@ clock gating are those of level ``bse``, and every section above holds for
 it except for the figures given here. ``make GRADE=1250 view-files`` writes
 its views into ``build/1250/views`` under the same file names; take the
 views of the grade you integrate, not a mix. Both levels are built from one
-commit; each section above names the figures of ``bse``.
+commit; each section above names the figures of ``bse``. Release 1.1 is
+commit 2514feb: its release run, release-1.1 (``make release`` on a fresh
+clone with an empty build folder), ended in SIGNOFF PASS for both levels
+with every recorded figure equal to signoff-7's and signoff-8's
+(``runs/release-1.1.rst``).
 
 The figures of this section come from signoff-8, the whole sign-off run of
 level ``bse_1250`` (``make GRADE=1250 signoff RECORD=1``) on the layout that

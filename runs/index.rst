@@ -35,6 +35,10 @@ grade-1         d7603f1   sign-off timing   +25.4 ps    0        +10.7 ps       
 (bse_1250)                (800 ps)
 signoff-8       ffd4022   whole sign-off    +25.4 ps    0        +10.7 ps         0         0      7,555
 (bse_1250)                SIGNOFF PASS
+release-1.1     2514feb   release sign-off  +14.3 ps    0        +10.1 ps         0         0      7,578
+(bse)                     SIGNOFF PASS
+release-1.1     2514feb   release sign-off  +25.4 ps    0        +10.7 ps         0         0      7,555
+(bse_1250)                SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -43,7 +47,7 @@ signoff-8       ffd4022   whole sign-off    +25.4 ps    0        +10.7 ps       
 
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
-(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``.
+(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
 (800 ps), built with ``GRADE=1250`` into ``build/1250``.
