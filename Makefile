@@ -1,24 +1,33 @@
 # bse build
 
-# Speed grade: empty for level bse at 1.2 GHz, into build/; GRADE=1250 for level bse_1250 at 1.25 GHz, into
-# build/1250/, with its own stamps, so that neither grade rebuilds or overwrites the other
+# Level: empty GRADE for level bse at 1.2 GHz, GRADE=1250 for level bse_1250 at 1.25 GHz. Both levels sign off
+# one layout, the base, built into build/; each level's sign-off runs, views and own checks go to a folder of
+# its own (build/ for bse, build/1250/ for bse_1250).
 GRADE =
 LEVEL = bse$(if $(GRADE),_$(GRADE))
 BUILD = build$(if $(GRADE),/$(GRADE))
 DESIGN_FILE = $(if $(GRADE),design_$(GRADE).json,design.json)
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
-# The grade's core period and core port budgets (ps), which the constraints read, from the level's sign-off
-# configuration; every tool that reads the constraints gets them, and every stage's stamp holds them
-GRADE_VARS := $(shell python3 tools/grade.py vars $(SIGNOFF_CONFIG))
-ifeq ($(GRADE_VARS),)
+# The base is synthesized, placed and routed against the faster grade's constraints, whose core period and
+# port budgets are the tighter ones; its stamps hold these variables. The level's own variables time its
+# views and its view checks.
+BASE_BUILD = build
+BASE_CONFIG = signoff/bse_1250.toml
+FLOW_VARS := $(shell python3 tools/grade.py vars $(BASE_CONFIG))
+LEVEL_VARS := $(shell python3 tools/grade.py vars $(SIGNOFF_CONFIG))
+ifeq ($(FLOW_VARS),)
+$(error no constraint variables in $(BASE_CONFIG))
+endif
+ifeq ($(LEVEL_VARS),)
 $(error no constraint variables in $(SIGNOFF_CONFIG))
 endif
-$(foreach assignment,$(GRADE_VARS),$(eval export $(assignment)))
+$(foreach assignment,$(FLOW_VARS),$(eval export $(assignment)))
+LEVEL_PERIOD_PS = $(patsubst BSE_PERIOD_PS=%,%,$(filter BSE_PERIOD_PS=%,$(LEVEL_VARS)))
 
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(BASE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bse.v
-PNR_DIR = $(BUILD)/pnr
+PNR_DIR = $(BASE_BUILD)/pnr
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 MODEL_FILES = $(wildcard tb/models/*.v)
@@ -47,7 +56,7 @@ BENCH_DEFINES = $(addprefix +define+,$(call design,["bench"]["defines"]))
 # Stages depend on these files, so they redo on a change of content and never on dates alone.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' '$(3) $(GRADE_VARS)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
+	@{ printf '%s\n' '$(3) $(FLOW_VARS)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -60,6 +69,7 @@ FINAL_GDS ?= $(PNR_DIR)/bse_final.gds
 # Physical flow stages
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # Own checks
 include scripts/checks.mk
@@ -126,15 +136,17 @@ check-grades:
 	    python3 tools/grade.py design $$config design_$${level#bse_}.json --check || exit 1; \
 	done
 
-# Everything that CI runs: level bse in full, and for level bse_1250 its design file, lock, bench, coverage and
-# mutants, and its placement held to the constraints and floorplan targets
+# Everything that CI runs: level bse in full up to the placed base, its spares held to the plan in the placed
+# layout, and for level bse_1250 its design file, lock, bench, coverage and mutants, and the placed base held
+# to its constraints
 ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan latency-32
-	$(MAKE) GRADE=1250 signoff-ci place early check-floorplan
+	$(MAKE) check-spares FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) GRADE=1250 signoff-ci early
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-floorplan check-reserved-tracks
+	$(MAKE) check-floorplan check-reserved-tracks check-spares
 	$(MAKE) m7-overflow
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \

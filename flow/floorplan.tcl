@@ -29,6 +29,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Cap the cell density where the query pairs' data crosses
 source flow/crossings.tcl
 
+# Place the spare cell groups
+source flow/spares.tcl
+
 # Build the power grid
 source flow/pdn.tcl
 

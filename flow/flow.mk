@@ -7,7 +7,7 @@ PNR_TIMEOUT = timeout 3600
 PICTURE_WIDTH = 300
 
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
-    flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/utilization.tcl
+    flow/spares.tcl flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/utilization.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
 GROUTE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/groute.tcl
 

@@ -80,3 +80,13 @@ set hold_margin 0
 # 18 core chains keep each at most 600 flops long with room for growth: 9,859 core flops give 548.
 set core_chains 18
 set max_chain_length 600
+
+# Spare cells
+# Group centres stand on a square grid of this pitch (um); a grid point on an SRAM, a halo, a blockage or a
+# tap moves to the nearest free place within the search distance. The bar is the specification's (um, to a
+# group's farthest member). The coverage check samples every few rows, at a step along each row.
+set spare_pitch 22.0
+set spare_bar 25.0
+set spare_search 12.0
+set spare_sample_rows 4
+set spare_sample_step 1.0

@@ -23,7 +23,7 @@ views: $(VIEW_FILES)
 	python3 scripts/check_abstract_tracks.py --lef $(VIEWS_DIR)/bse.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --def $(FINAL_DEF) --platform $(PLATFORM_DIR)
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/bse.lef --work $(VIEWS_DIR)/check --signoff $(VIEWS_SIGNOFF) \
-	    --layout $(FINAL_DEF) --platform $(PLATFORM_DIR) --period $(BSE_PERIOD_PS) $(VIEW_LIBS)
+	    --layout $(FINAL_DEF) --platform $(PLATFORM_DIR) --period $(LEVEL_PERIOD_PS) $(VIEW_LIBS)
 	ls -l $(VIEW_FILES)
 
 # Copy the layout, netlist and parasitics of the final stage
@@ -50,7 +50,7 @@ $(VIEWS_DIR)/bse.lef: $(FINAL_LEF)
 define view_sdc
 	@mkdir -p $(VIEWS_DIR)
 	{ echo "# $(LEVEL) $(2) mode constraints, written by make views: the grade's variables, then $(1)"; \
-	  for assignment in $(GRADE_VARS); do echo "set ::env($${assignment%%=*}) $${assignment#*=}"; done; \
+	  for assignment in $(LEVEL_VARS); do echo "set ::env($${assignment%%=*}) $${assignment#*=}"; done; \
 	  cat $(1); } > $@
 endef
 
@@ -60,10 +60,11 @@ $(VIEWS_DIR)/bse_func.sdc: $(FUNC_SDC) $(SIGNOFF_CONFIG)
 $(VIEWS_DIR)/bse_shift.sdc: $(SHIFT_SDC) $(SIGNOFF_CONFIG)
 	$(call view_sdc,$(SHIFT_SDC),scan shift)
 
-# Write the timing view of one corner, in a session with only that corner's libraries
-$(VIEWS_DIR)/bse_%.lib: $(PNR_DIR)/7_final.odb $(FINAL_SPEF) $(VIEW_SCRIPTS)
+# Write the timing view of one corner, in a session with only that corner's libraries, timed with the level's
+# own constraint variables
+$(VIEWS_DIR)/bse_%.lib: $(PNR_DIR)/7_final.odb $(FINAL_SPEF) $(VIEW_SCRIPTS) $(SIGNOFF_CONFIG)
 	@mkdir -p $(VIEWS_DIR)
-	NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$* VIEW_DB=$(PNR_DIR)/7_final.odb VIEW_SPEF=$(FINAL_SPEF) \
+	$(LEVEL_VARS) NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$* VIEW_DB=$(PNR_DIR)/7_final.odb VIEW_SPEF=$(FINAL_SPEF) \
 	    VIEW_SDC=$(VIEWS_SDC) VIEW_LIB=$@ $(PNR_TIMEOUT) $(PNR) flow/views.tcl > $(VIEWS_DIR)/bse_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/bse_$*.log; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/bse_$*.log

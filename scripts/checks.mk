@@ -59,3 +59,18 @@ latency-32:
 	rm -rf $(CHECKS_DIR)/latency_32
 	$(LATENCY_SIM) $(LANES32_DIR)/bse.v --lanes 32 --estimate-expected $(LANES32_ESTIMATE_CYCLES) \
 	    --out $(CHECKS_DIR)/latency_32
+
+# Spare cells of the final layout held to the plan
+# SPARES_USED names the list of spares that ECO patches connected as logic; empty means none is used.
+SPARES_USED =
+SPARE_HALO_UM = 3.0
+SPARE_BAR_UM = 25
+SPARE_SHARE_MIN_PCT = 1
+SPARE_SHARE_MAX_PCT = 3
+
+.PHONY: check-spares
+
+check-spares:
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	    --halo $(SPARE_HALO_UM) --bar-um $(SPARE_BAR_UM) --share-min-pct $(SPARE_SHARE_MIN_PCT) \
+	    --share-max-pct $(SPARE_SHARE_MAX_PCT) --platform $(PLATFORM_DIR)

@@ -25,6 +25,7 @@ UNITS = [
     ("sorter", (230, 194, 0)),
     ("threshold", (227, 119, 194)),
     ("ring", (110, 110, 0)),
+    ("spare cells", (0, 0, 0)),
 ]
 INSERTED = ("inserted cells", (190, 190, 190))
 SRAM_COLOUR = (70, 70, 70)
@@ -45,6 +46,7 @@ UNIT_PATTERNS = [
     (r"u_sorter\.", "sorter"),
     (r"u_thresh\.", "threshold"),
     (r"u_(ring|cfg|ring_rst_sync)\.", "ring"),
+    (r"spare_g\d+_", "spare cells"),
 ]
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")

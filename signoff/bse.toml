@@ -80,3 +80,11 @@ command = "python3 scripts/check_abstract_tracks.py --lef build/views/bse.lef --
 says = "check reserved tracks open: FAIL"
 needs = ["build/views/bse.lef", "build/pnr/bse_final.def"]
 release = true
+
+[[fault]]
+name = "spare_output_connected"
+build = "python3 tests/faults/connect_spare_output.py build/pnr/bse_final.def build/pnr/bse_final.v"
+command = "make -o build/pnr/bse_final.def -o build/pnr/bse_final.v check-spares"
+says = "check_spares: FAIL: unused spare output loaded"
+needs = ["build/pnr/bse_final.def", "build/pnr/bse_final.v"]
+release = true
