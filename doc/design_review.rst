@@ -190,3 +190,54 @@ view and own checks that followed it.
      - Eight ``[[fault]]`` entries in ``signoff/bse.toml``, one for each own check, with build steps in ``tests/faults/``; the three that need the routed layout or the abstract run only with a release.
      - the sign-off command's ``faults`` check: 5 of 5 passed in signoff-7, and 8 of 8 with the three release faults in the release run release-1.0 (``runs/release-1.0.rst``)
      - passes
+
+
+Review of the plan for the spare-cell base and its ECO rehearsal
+----------------------------------------------------------------
+
+The plan of release 1.2 (spare cells in one base for both levels, a
+metal-only ECO stage and its rehearsal) was reviewed before the work began.
+Its five findings were taken into the plan; each has the run or test that
+covers it. The base is the layout of signoff-9 and signoff-10; the
+rehearsal is ``runs/eco-rehearsal-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SR-1
+     - Spare flops inserted after the first global placement are caught by the scan stitcher, which chains every SDFH on ``clk``; a spare with ``SE`` tied low breaks the scan flush, and the floorplan check wants every SDFH on a chain with ``SE`` from ``scan_en``.
+     - serious
+     - The spares are built on the floorplan, before any placement (``flow/spares.tcl``). The spare flop's ``SE`` is on ``scan_en``, its ``D`` on the group's low tie and its ``CLK`` on ``clk``; the stitcher chains it like every flop, so full scan needs no exemption (specification, section "Spare cells").
+     - ``make scan-flush`` and ``make check-floorplan`` on the base; ``make check-spares`` traces each spare flop on a core chain
+     - passes: scan flush 19 chains and 10,055 flops, floorplan check 26 of 26, all 93 spare flops on core chains (own checks after signoff-9)
+   * - SR-2
+     - A clone of a clock-gated register in an ungated spare flop loads ``D`` every cycle where the original holds, so it is not equivalent.
+     - serious
+     - Each group holds the cells of a hold mux (two inverters and an AOI22); patch R-B clones the gated register ``u_thresh.product[17]`` with the mux on its gate's enable.
+     - the sign-off command's equiv check on patch R-B
+     - passes: 10,070 of 10,070 registers proved (``runs/eco-rehearsal-1.rst``)
+   * - SR-3
+     - The first rehearsal target sat on both levels' worst path (``idx_ready`` to the threshold unit's skid register and index clock gate); a spare 25 um away adds about 50 um of wire, about 55 ps at SS.
+     - serious
+     - Both patches go on paths with at least 50 ps of setup slack at SS and 30 ps of hold slack at FF in the base: the threshold unit's product logic, away from the index handshake.
+     - the ECO stage's timing of the touched nets, before and after, and the sign-off command's timing group on each patch
+     - passes: worst touched endpoint after the patches +64.6 ps setup (the clone's D) and +31.2 ps hold; block worst unchanged (+19.9 ps, +11.4 ps)
+   * - SR-4
+     - A spare check that fails on any connected spare fails every later release by construction.
+     - serious
+     - ``make check-spares`` reads the list of spares that ECOs used (``SPARES_USED``, written by ``make eco`` as ``used_spares.txt``), reports them as logic and counts only complete groups for the distance bar. The plan places two groups within the bar of every cell, so the bar holds after any one group is used.
+     - ``make eco-checks`` on each rehearsal patch
+     - passes: 92 of 93 groups complete after each patch, largest distance 23.79 um
+   * - SR-5
+     - An incremental detailed route also moves untouched nets and the clock trunks; a moved trunk shifts arrivals, and a metal-only change cannot add hold cells.
+     - serious
+     - The ECO stage holds every untouched net, the clock nets first, as special wiring in a scratch session, routes only the patch's nets, splices their wiring into the patched DEF and compares everything else with the base; it refuses a patch that touches a clock net.
+     - the stage's comparison in each rehearsal; the comparison seen failing on a DEF with one untouched net moved by 72 nm
+     - passes: 0 of 54,366 (R-A) and 0 of 54,364 (R-B) untouched nets changed

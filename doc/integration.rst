@@ -17,6 +17,70 @@ The block comes in two speed grades from one commit: level ``bse`` at
 (1.25 GHz), whose own figures are in section "Speed grade 1.25 GHz (level
 ``bse_1250``)".
 
+Release 1.2: one base with spare cells
+--------------------------------------
+
+The views of release 1.2 replace those of release 1.1 for both levels. Both
+levels now come from one layout, the base of runs base-1, signoff-9 and
+signoff-10: one GDS and one netlist, with 93 groups of spare cells placed
+and tied in the base layers, so that a later fix can be made in the metal
+and via layers alone (specification, sections "Spare cells" and "Metal-only
+ECO"). What changes for you:
+
+* Pins, pin layers and edges, the outline, the M7 reservation, the supply
+  straps and the bump pattern are unchanged; the abstract's checks against
+  the layout passed (9 of 9) for each level.
+* The port budgets are unchanged: 333 ps and 417 ps at 833 ps for ``bse``,
+  320 ps and 400 ps at 800 ps for ``bse_1250``.
+* The timing arcs are the new base's: take the timing views of release 1.2,
+  not those of 1.1. ``make view-files`` writes the views of ``bse`` into
+  ``build/views`` and ``make GRADE=1250 view-files`` those of ``bse_1250``
+  into ``build/1250/views``, each from the level's own constraints and
+  checked against the level's sign-off (38 of 38 within 2% of the period).
+* The spares are inside the abstract: it obstructs the block's area as
+  before, and the spares add no pin. The netlist holds them (instances
+  ``spare_g*``, gate outputs unconnected, inputs on the groups' tie cells);
+  the spare flops are on the core scan chains, so the chain lengths are 552
+  to 553 flops.
+
+Figures of the base (the sections below give those of releases 1.0 and 1.1
+where they are not restated here):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``bse``, 833 ps (signoff-10)
+     - ``bse_1250``, 800 ps (signoff-9)
+   * - Worst setup, functional, SS / TT / FF
+     - +43.3 / +148.7 / +206.1 ps
+     - +19.9 / +132.7 / +190.1 ps
+   * - Worst hold, functional, SS / TT / FF
+     - +36.6 / +21.8 / +11.4 ps
+     - +36.6 / +21.8 / +11.4 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +164.0 / +261.9 / +312.4 ps
+     - +144.0 / +241.9 / +292.4 ps
+   * - Mean register arrival of ``clk``, SS / TT / FF
+     - 237.8 / 172.0 / 135.4 ps (one layout)
+     - 237.8 / 172.0 / 135.4 ps
+   * - Placed standard cells (final netlist)
+     - 50,058, 1,209 of them spares (one layout)
+     - 50,058, 1,209 of them spares
+   * - SLVT share
+     - 6.45%
+     - 6.45%
+   * - Static IR drop, VDD / VSS
+     - 1.16% (7.28 mV) / 1.47% (9.28 mV)
+     - 1.20% (7.57 mV) / 1.53% (9.66 mV)
+   * - Power at SS on the workload
+     - 72.0 mW (3 mW per SRAM)
+     - 74.9 mW (3.125 mW per SRAM)
+
+Hold inside the block keeps +11.4 ps at FF in both levels, above the 6 ps
+kept for flat timing at the top.
+
 Every figure names the run that gave it. The figures of the sign-off come
 from signoff-7, the whole sign-off run (``make signoff RECORD=1``) on the
 layout that make builds from commit e743613. No stage was rebuilt for it,

@@ -652,6 +652,184 @@ ends on the first stage of a synchronizer. In the shift mode both ``clk`` and
 analysis.
 
 
+Spare cells
+-----------
+
+The block carries spare gates, spare scan flops and tie cells, placed and
+tied in its base layers, so that a logic or timing fix can be made in the
+metal and via layers alone. The spares add no port, no pin and no RTL. They
+count in the placed cells, the SLVT share, power and IR drop like any cell.
+``flow/spares.tcl`` builds them on the floorplan; ``make check-spares``
+checks them in the final layout; the ECO stage (section "Metal-only ECO")
+uses them.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds 13 cells. All are RVT: no spare is SLVT, and RVT is the kit
+flavour of 92.4% of the synthesized cells (synthesis at 800 ps, 39,223
+cells), so a spare matches the cells it replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied to
+     - Reason
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - low tie
+     - Any small function is built from NAND2 and NOR2. The synthesized netlist has 484 NAND2 and 410 NOR2 cells.
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - high tie
+     - As above.
+   * - ``inv_0``, ``inv_1``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - high tie
+     - The most common logic cell of the synthesized netlist (7,876 inverters). Two serve the hold mux below: the inverse of the gate's enable and of the new data.
+   * - ``aoi22_0``, ``aoi22_1``
+     - AOI22x1_ASAP7_75t_R
+     - 2
+     - low tie
+     - One AOI22 with two inverters is the hold mux of one register bit; the second AOI22 serves an AND-OR term. AND-OR cells (AO32, AO21 and the rest) are 24% of the synthesized cells.
+   * - ``xor2_0``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - high tie
+     - Sum and compare logic (3,037 full adders, 547 XOR2 and 266 XNOR2 in the synthesized netlist) is mended with an exclusive-or.
+   * - ``buf_0``
+     - BUFx4_ASAP7_75t_R
+     - 1
+     - high tie
+     - Buffered repair of a long or loaded net. The flow's repair buffers are mostly BUFx2 and BUFx4 of RVT (5,634 and 2,061 in the final netlist of grade-1).
+   * - ``flop_0``
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - D on the low tie
+     - The flow's scan flop (9,847 of the 9,962 synthesized flops are the RVT DFFHQNx1 that becomes SDFHx1_R).
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+     - (drivers)
+     - Constants for the spare inputs, and for a patch that needs a constant.
+
+Each group has two tie nets, ``spare_gNNN_hi`` and ``spare_gNNN_lo``. Every
+spare gate input is on one of them; every spare gate output is left
+unconnected. Both tie cells carry loads, so both tie nets are routed in the
+base.
+
+Kinds of change
+~~~~~~~~~~~~~~~
+
+A group can build:
+
+* a small combinational change, of up to two NAND2, two NOR2, two AOI22, two
+  inverters and one XOR2, with inputs taken from any net within reach;
+* one register bit behind a clock gate. In grade-1, 8,984 of the 9,859 core
+  registers sit behind a clock gate (``runs/grade-1.rst``). A free-running
+  spare flop holds such a bit only with a hold mux on the gate's enable
+  ``en``. With ``d`` the new data, the flop's ``D`` is
+  ``AOI22(en, INV(d), INV(en), QN)``: it loads ``d`` where ``en`` is 1 and
+  keeps its value (the inverse of ``QN``) where ``en`` is 0. The clock gate
+  samples ``en`` at the same edge, so the spare bit follows the gated one;
+* a buffered repair with the BUFx4, and a constant from a tie cell.
+
+A change that needs more than one group's cells takes them from the groups
+around it; each group used stops counting as complete (below).
+
+Names and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Spares are named ``spare_gNNN_ROLE``: ``NNN`` is the group's number (three
+digits) and ``ROLE`` the role of the table. The pattern ``spare_*`` marks a
+spare.
+
+* Spare gates and tie cells are dont_touch, and so are the tie nets: repair
+  neither removes, resizes nor buffers them.
+* The spare flop is left free of dont_touch, since a dont_touch flop stops
+  the tree builder. Its ``CLK`` is on ``clk`` ahead of the clock gates, so it
+  is a sink of the core clock tree. Its ``SE`` is on ``scan_en`` and its
+  ``D`` on the group's low tie. The scan stitcher chains it with every other
+  core flop after the first global placement (section "Scan"), so full scan
+  needs no exemption and manufacturing test covers it.
+* All spares are placed FIXED on the floorplan, before any placement; the
+  placers and legalizers do not move them.
+
+Placement
+~~~~~~~~~
+
+A group stands in two adjacent rows, 50 sites (2.70 um) wide: the flop, the
+XOR2, the buffer and the ties in the lower row, the eight simple gates in the
+upper one. Its farthest member lies 1.4 um from its centre, in Manhattan
+distance.
+
+The bar: every placed standard cell has every cell of some complete group
+within 25 um Manhattan distance (to the group's farthest member). A group is
+complete while none of its spares is used. Group centres stand on a square
+grid of 22 um over the core (8 by 12 points). With Manhattan distance, every
+point of a square grid's cell lies within one pitch of at least two grid
+points. On the bare grid every cell would have two groups within
+22 + 1.4 = 23.4 um, so the bar holds after an ECO has used any one group. A
+grid point on an SRAM,
+its halo, a blockage or a tap moves to the nearest free place within 12 um,
+or is dropped if there is none (on the SRAMs). A check over the rows, every
+fourth row and every 1 um along it, then adds a group at each sampled site
+with fewer than two groups within 23.96 um (the bar less the largest
+distance from a site to its nearest sample). No group enters an SRAM halo, a
+blockage or the query stacks' capped-density windows (section "Floorplan").
+
+Moved and added groups stand off the grid, so the check over the rows, not
+the grid, is what guarantees two groups within the bar. Figures of run
+base-1 (``runs/base-1.rst``): 72 groups from the grid, 21 added by the check,
+93 groups and 1,209 spare cells. ``make check-spares`` on its final layout:
+spare share 2.42% (1,209 of 50,058 standard cells), largest distance to the
+nearest complete group 23.08 um, to the second-nearest 24.46 um, and no cell
+with fewer than two complete groups within 25 um.
+
+
+Metal-only ECO
+--------------
+
+A change that the spares can build is made in the metal and via layers
+alone, as a scripted stage on the routed base: ``make eco ECO=ecos/NAME.tcl``
+writes ``build/eco/NAME/``, and ``make eco-checks ECO=ecos/NAME.tcl`` runs
+the own checks on its result. ``ecos/README.rst`` gives the patch commands
+and the steps; in short:
+
+* The patch names the spares that it uses (``eco_use``) and the nets that
+  pins join and leave (``eco_net``, ``eco_connect``, ``eco_disconnect``).
+  A spare must be unused in the base. Every net that gains or loses a pin is
+  touched, the group's tie nets too. No clock net may be touched.
+* Only the touched nets are routed. The router of the place-and-route tool
+  also moves untouched neighbours and the clock trunks when it routes
+  incrementally on a routed database, and a metal-only change cannot add a
+  hold cell to win back the arrival that a moved trunk costs. So a scratch
+  session reads the patched DEF, makes every untouched net special with its
+  wires as special wires, routes the touched nets, and their wiring is
+  spliced into the patched DEF.
+* The stage compares the result with the base's final DEF and fails on any
+  difference outside the touched nets' wiring: components, fill, pins,
+  blockages, supply wiring and every untouched net. It prints the nets
+  rerouted and the shapes removed and added on each layer.
+* It writes the DEF, the netlists, the SPEF and the GDS into its own folder,
+  and reports the worst setup at SS and hold at FF through each touched net,
+  in the patched layout and, in a session of the same kind, in the base.
+* ``signoff/bse_1250_eco.toml`` signs a patched layout off against the base:
+  its frozen check keeps the base layers (the same cells in the same places,
+  fill included), pins, outline and ports, and the layers above M7.
+  ``make eco-checks`` runs the scan flush, the spare check with the patch's
+  used spares, and the reserved-track check.
+
+The rehearsal of the stage on the release-1.2 base is recorded in
+``runs/eco-rehearsal-1.rst``.
+
+
 Budgets
 -------
 

@@ -39,15 +39,29 @@ release-1.1     2514feb   release sign-off  +14.3 ps    0        +10.1 ps       
 (bse)                     SIGNOFF PASS
 release-1.1     2514feb   release sign-off  +25.4 ps    0        +10.7 ps         0         0      7,555
 (bse_1250)                SIGNOFF PASS
+base-1          01bd16d   sign-off timing   +19.9 ps    0        +11.4 ps         0         0      7,631
+(bse_1250)                and layout
+signoff-9       01bd16d   whole sign-off    +19.9 ps    0        +11.4 ps         0         0      7,631
+(bse_1250)                SIGNOFF PASS
+signoff-10      01bd16d   whole sign-off    +43.3 ps    0        +11.4 ps         0         0      7,631
+(bse)                     SIGNOFF PASS
+R-A             3481ba9   ECO, sign-off     +19.9 ps    0        +11.4 ps         n/a       0      7,631
+(rehearsal)               groups
+R-B             3481ba9   ECO, sign-off     +19.9 ps    0        +11.4 ps         n/a       0      7,631
+(rehearsal)               groups
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
-(``make route-picture``). ``signoff.csv`` holds the figures that signoff-7 recorded for level ``bse`` and signoff-8 for level ``bse_1250``
-(``--record``).
+(``make route-picture``); ``layout-1250.png`` is that of signoff-8 and ``layout-1.2.png`` that of the release-1.2 base (base-1,
+signoff-9, signoff-10). ``signoff.csv`` holds the figures that signoff-10 recorded for level ``bse`` and signoff-9 for level
+``bse_1250`` (``--record``).
 
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
-(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``.
+(with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``, ``base-1.rst``,
+``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
-(800 ps), built with ``GRADE=1250`` into ``build/1250``.
+(800 ps); up to release-1.1 that level had a layout of its own in ``build/1250``. From base-1 on, both levels are signed off on
+one base with spare cells, built against the 800 ps constraints into ``build/pnr``; the rows R-A and R-B are the two patches of eco-rehearsal-1, patched copies of that
+base, judged by the frozen, equivalence, LVS, DRC and timing groups.
