@@ -81,6 +81,11 @@ where they are not restated here):
 Hold inside the block keeps +11.4 ps at FF in both levels, above the 6 ps
 kept for flat timing at the top.
 
+Release 1.2 is commit 5f6ed78. Its release run, release-1.2 (``make
+release`` on a fresh clone with an empty build folder), ended in SIGNOFF
+PASS for both levels with every recorded figure equal to signoff-10's and
+signoff-9's, and rebuilt the layout byte-identical (``runs/release-1.2.rst``).
+
 Every figure names the run that gave it. The figures of the sign-off come
 from signoff-7, the whole sign-off run (``make signoff RECORD=1``) on the
 layout that make builds from commit e743613. No stage was rebuilt for it,

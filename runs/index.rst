@@ -49,6 +49,10 @@ R-A             3481ba9   ECO, sign-off     +19.9 ps    0        +11.4 ps       
 (rehearsal)               groups
 R-B             3481ba9   ECO, sign-off     +19.9 ps    0        +11.4 ps         n/a       0      7,631
 (rehearsal)               groups
+release-1.2     5f6ed78   release sign-off  +43.3 ps    0        +11.4 ps         0         0      7,631
+(bse)                     SIGNOFF PASS
+release-1.2     5f6ed78   release sign-off  +19.9 ps    0        +11.4 ps         0         0      7,631
+(bse_1250)                SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -59,7 +63,7 @@ signoff-9, signoff-10). ``signoff.csv`` holds the figures that signoff-10 record
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
 (with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``, ``base-1.rst``,
-``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``.
+``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``, ``release-1.2.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
 (800 ps); up to release-1.1 that level had a layout of its own in ``build/1250``. From base-1 on, both levels are signed off on
