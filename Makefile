@@ -142,6 +142,8 @@ check-grades:
 ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan latency-32
 	$(MAKE) check-spares FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) GRADE=1250 signoff-ci early
+	$(MAKE) eco-src eco-case-on-base eco-signoff-ci ECO=$(RELEASE_ECO)
+	$(MAKE) GRADE=1250 eco-signoff-ci ECO=$(RELEASE_ECO)
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
@@ -170,14 +172,22 @@ signoff: final view-files
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Release run of both grades, one whole sign-off at a time: level bse, then level bse_1250, each as a release
-# with its views and own checks; it fails if either fails
+# Release 1.3: the release-1.2 base rebuilt and held to its files' MD5s, the ECO of eco/ applied to it, and
+# each level's ECO configuration signed off as a release on the one patched layout, one whole sign-off at a
+# time, each with its views; then the patched layout's own checks with the mask comparison, and the new cases
+# failing on the frozen RTL. It fails if any step fails. Release 1.2 signs off the base itself: make signoff
+# and make GRADE=1250 signoff, as a release with RELEASE=1.
+RELEASE_ECO = eco/cutoff16.tcl
 RELEASE_GRADES = 1250
 .PHONY: release
 release:
+	$(MAKE) final
+	$(MAKE) check-base
+	$(MAKE) eco-src eco-synth eco ECO=$(RELEASE_ECO)
 	status=0; \
-	$(MAKE) signoff RELEASE=1 || status=1; \
+	$(MAKE) eco-signoff ECO=$(RELEASE_ECO) RELEASE=1 || status=1; \
 	for grade in $(RELEASE_GRADES); do \
-	    $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
+	    $(MAKE) GRADE=$$grade eco-signoff ECO=$(RELEASE_ECO) RELEASE=1 || status=1; \
 	done; \
+	$(MAKE) eco-checks eco-case-on-base ECO=$(RELEASE_ECO) || status=1; \
 	exit $$status

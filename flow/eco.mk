@@ -1,6 +1,6 @@
 # bse metal-only ECO stage
 #
-# make eco ECO=ecos/NAME.tcl patches the routed base in $(ECO_BASE_DIR), routes only the nets that the patch
+# make eco ECO=eco/NAME.tcl patches the routed base in $(ECO_BASE_DIR), routes only the nets that the patch
 # touches and writes the layout, netlists, parasitics and GDS into build/eco/NAME. The base's folder is only
 # read.
 
@@ -29,7 +29,7 @@ define eco_step
 endef
 
 eco: $(ECO_SCRIPTS)
-	@test -n "$(ECO)" || { echo "eco: name the patch, as in make eco ECO=ecos/NAME.tcl"; exit 1; }
+	@test -n "$(ECO)" || { echo "eco: name the patch, as in make eco ECO=eco/NAME.tcl"; exit 1; }
 	@test -f "$(ECO)" || { echo "eco: no patch $(ECO)"; exit 1; }
 	@for file in $(ECO_BASE_DIR)/7_final.odb $(ECO_BASE_DIR)/bse_final.def $(ECO_BASE_DIR)/m7_reserved_tracks.txt; do \
 	    test -f $$file || { echo "eco: no base layout $$file"; exit 1; }; \
@@ -65,10 +65,12 @@ eco: $(ECO_SCRIPTS)
 
 	@awk -v start=$$(cat $(ECO_DIR)/start.txt) -v end=$$(date +%s.%N) \
 	    'BEGIN { printf "eco: round took %.1f s\n", end - start }' | tee -a $(ECO_DIR)/times.txt
-	@echo "eco: $(ECO_NAME) done in $(ECO_DIR): bse_eco.def bse_eco.v bse_eco_full.v bse_eco.spef bse_eco.gds"
+	@echo "eco: $(ECO_NAME) done in $(ECO_DIR): bse_eco.def bse_eco.v bse_eco_full.v bse_eco.spef bse_eco.odb bse_eco.gds"
 
 # The own checks of a patched layout: scan flush of its netlist, its spares with the patch's used spares
-# judged as logic, and its wires off the reserved M7 tracks
+# judged as logic, and its wires off the reserved M7 tracks. An ECO with a source patch adds the checks of a
+# release on the patched netlist, with the copy's RTL and bench model: SLVT share, four-state reset check,
+# both latency bounds; and the M7 overflow of the stage's global route and the comparison of the masks.
 .PHONY: eco-checks
 eco-checks:
 	@test -f $(ECO_DIR)/bse_eco.def || { echo "eco-checks: no patched layout in $(ECO_DIR); run make eco first"; exit 1; }
@@ -77,3 +79,127 @@ eco-checks:
 	    SPARES_USED=$(ECO_DIR)/used_spares.txt
 	python3 scripts/check_reserved_tracks.py --def $(ECO_DIR)/bse_eco.def --reserved $(ECO_BASE_DIR)/m7_reserved_tracks.txt \
 	    --platform $(PLATFORM_DIR)
+	if test -f $(ECO_SOURCE_PATCH); then \
+	    $(MAKE) slvt-share NETLIST=$(ECO_DIR)/bse_eco.v && \
+	    $(MAKE) xcheck latency-sim NETLIST=$(ECO_DIR)/bse_eco.v CHECKS_DIR=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DESIGN) \
+	        CHECK_BENCH_MODEL=$(ECO_SRC_DIR)/tb/bse_tb_model.sv && \
+	    $(MAKE) eco-m7-overflow eco-masks || exit 1; \
+	fi
+
+# M7 overflow in the stage's global route of the touched nets, every other net held as special wiring
+.PHONY: eco-m7-overflow eco-masks
+eco-m7-overflow:
+	python3 scripts/m7_overflow.py --log $(ECO_DIR)/2_route.log --reserved $(ECO_BASE_DIR)/m7_reserved_tracks.txt
+
+# The masks that the patch changes: the patched GDS against the base's, layer by layer; a front-end layer or
+# the supply layers V7 to M9 changed fails
+eco-masks:
+	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(ECO_BASE_DIR)/bse_final.gds --patched $(ECO_DIR)/bse_eco.gds \
+	    --top bse --platform $(PLATFORM_DIR) --json $(ECO_DIR)/masks.json
+
+# Source patch of an ECO that changes function
+#
+# eco/NAME.patch holds the ECO's changes of the RTL, the models, the bench and the case generator. make eco-src
+# ECO=eco/NAME.tcl applies it to a copy of rtl/, model/ and tb/ in build/eco_src/NAME, runs the copy's model
+# tests, writes the copy's cases and checks the ECO's design files, which name the copy (eco/NAME.json for
+# level bse, eco/NAME_1250.json for level bse_1250). rtl/, model/, tb/ and tests/cases are only read, so that
+# make rebuilds the frozen base from them.
+ECO_SOURCE_PATCH = $(basename $(ECO)).patch
+ECO_SRC_DIR = $(BASE_BUILD)/eco_src/$(ECO_NAME)
+ECO_DESIGN = $(basename $(ECO))$(if $(GRADE),_$(GRADE)).json
+ECO_SYNTH_DIR = $(ECO_SRC_DIR)/synth
+ECO_LEVEL_DIR = $(ECO_DIR)$(if $(GRADE),/$(GRADE))
+
+.PHONY: eco-src eco-synth eco-bench eco-case-on-base
+
+eco-src:
+	@test -n "$(ECO)" || { echo "eco-src: name the patch, as in make eco-src ECO=eco/NAME.tcl"; exit 1; }
+	@test -f $(ECO_SOURCE_PATCH) || { echo "eco-src: no source patch $(ECO_SOURCE_PATCH)"; exit 1; }
+	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/model $(ECO_SRC_DIR)/tb $(ECO_SRC_DIR)/tests
+	mkdir -p $(ECO_SRC_DIR)
+	cp -r rtl model tb $(ECO_SRC_DIR)/
+	rm -rf $(ECO_SRC_DIR)/model/__pycache__
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC_DIR) < $(ECO_SOURCE_PATCH)
+	python3 -m unittest discover -s $(ECO_SRC_DIR)/model -p 'test_*.py'
+	python3 $(ECO_SRC_DIR)/model/gen_cases.py --out $(ECO_SRC_DIR)/tests/cases
+	python3 scripts/eco_design.py design.json $(ECO_SRC_DIR) $(basename $(ECO)).json --check
+	python3 scripts/eco_design.py design_1250.json $(ECO_SRC_DIR) $(basename $(ECO))_1250.json --check
+
+# Synthesize the copy's RTL as the base was synthesized: the netlist that the patched layout is proved against
+eco-synth:
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_FILE=$(basename $(ECO)).json
+
+# Every bench run of the copy's design file, in the simulator
+eco-bench:
+	$(MAKE) bench DESIGN_FILE=$(ECO_DESIGN) BUILD=$(ECO_SRC_DIR)$(if $(GRADE),/$(GRADE))
+
+# The cases that the source patch adds, run by the copy's bench on the frozen RTL: the check passes only when
+# the bench fails there at a mismatching index beat. ECO_CASE_DESIGN names the design file whose RTL it runs.
+ECO_CASE_DESIGN = design.json
+ECO_ON_BASE_DIR = $(ECO_SRC_DIR)/on_base
+eco_json = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
+
+eco-case-on-base:
+	@test -f $(ECO_SRC_DIR)/tests/cases/index.txt || { echo "eco-case-on-base: no patched copy; run make eco-src first"; exit 1; }
+	rm -rf $(ECO_ON_BASE_DIR) && mkdir -p $(ECO_ON_BASE_DIR)/cases $(ECO_ON_BASE_DIR)/sim
+	awk 'NR == FNR { seen[$$1] = 1; next } /^\/\// || !($$1 in seen)' tests/cases/index.txt \
+	    $(ECO_SRC_DIR)/tests/cases/index.txt > $(ECO_ON_BASE_DIR)/cases/index.txt
+	for name in $$(grep -v '^//' $(ECO_ON_BASE_DIR)/cases/index.txt | cut -d' ' -f1); do \
+	    cp $(ECO_SRC_DIR)/tests/cases/$$name.* $(ECO_ON_BASE_DIR)/cases/ || exit 1; \
+	    echo "eco-case-on-base: new case $$name"; \
+	done
+	grep -qv '^//' $(ECO_ON_BASE_DIR)/cases/index.txt || { echo "eco-case-on-base: FAIL: the patch adds no case"; exit 1; }
+	$(VERILATOR) --timescale $(BENCH_TIMESCALE) --Mdir $(ECO_ON_BASE_DIR)/sim --top-module $(BENCH_TOP) -o bench \
+	    $(addprefix +define+,$(call eco_json,$(ECO_DESIGN),["bench"]["defines"])) \
+	    $(call eco_json,$(ECO_DESIGN),["bench"]["files"]) $(call eco_json,$(ECO_CASE_DESIGN),["files"]) $(MODEL_FILES) \
+	    > $(ECO_ON_BASE_DIR)/sim/build.log 2>&1 || { tail -n 30 $(ECO_ON_BASE_DIR)/sim/build.log; exit 1; }
+	echo "eco-case-on-base: the bench of $(ECO_DESIGN) on the RTL of $(ECO_CASE_DESIGN)"
+	$(ECO_ON_BASE_DIR)/sim/bench +test=cases +cases=$(ECO_ON_BASE_DIR)/cases +period_ns=$(PERIOD_NS) +verilator+quiet \
+	    > $(ECO_ON_BASE_DIR)/run.log 2>&1 || true
+	grep -E 'BENCH|index beat' $(ECO_ON_BASE_DIR)/run.log | head -n 5
+	@if grep -v '^- ' $(ECO_ON_BASE_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "eco-case-on-base: FAIL: the new cases pass on the RTL of $(ECO_CASE_DESIGN)"; exit 1; \
+	fi
+	@grep -q 'BENCH FAIL.*index beat [0-9]*: expected' $(ECO_ON_BASE_DIR)/run.log || \
+	    { echo "eco-case-on-base: FAIL: the bench stopped without a mismatching index beat"; exit 1; }
+	@echo "eco-case-on-base: PASS: the new cases fail on the RTL of $(ECO_CASE_DESIGN) at a mismatching index beat"
+
+# Timing views of the patched layout for the level (GRADE as for make views), from its ECO sign-off run
+# The abstract is the base's: the patch moves no pin, and its M7 wires keep off the reserved tracks, which the
+# abstract leaves open (make views checks both on the patched layout).
+ECO_SIGNOFF_CONFIG = signoff/$(LEVEL)_$(ECO_NAME).toml
+ECO_VIEW_VARS = VIEWS_DIR=$(ECO_LEVEL_DIR)/views VIEWS_SIGNOFF=$(ECO_LEVEL_DIR)/signoff FINAL_DEF=$(ECO_DIR)/bse_eco.def \
+    FINAL_GDS=$(ECO_DIR)/bse_eco.gds FINAL_NETLIST=$(ECO_DIR)/bse_eco.v FINAL_SPEF=$(ECO_DIR)/bse_eco.spef \
+    VIEW_DB=$(ECO_DIR)/bse_eco.odb SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+.PHONY: eco-views eco-view-files
+# make -o keeps the flow's rules from remaking the patched files from the base
+ECO_VIEW_OLD = $(addprefix -o $(ECO_DIR)/,bse_eco.def bse_eco.gds bse_eco.v bse_eco.spef bse_eco.odb) -o $(FINAL_LEF)
+eco-view-files:
+	$(MAKE) $(ECO_VIEW_OLD) view-files $(ECO_VIEW_VARS)
+
+eco-views:
+	$(MAKE) $(ECO_VIEW_OLD) views $(ECO_VIEW_VARS)
+
+# Damage a GDS in the project's copy for the mask comparison's fault: one shape on a front-end layer
+.PHONY: fault-damage-gds
+fault-damage-gds:
+	$(PYTHON_KLAYOUT) tests/faults/damage_gds_layer.py $(GDS)
+
+# Sign-off of the patched layout at the level (GRADE as for make signoff), then its views and their checks
+# The view files come first, since the release faults damage a copy of the abstract.
+.PHONY: eco-signoff eco-signoff-ci check-base
+eco-signoff: eco-view-files
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(ECO_LEVEL_DIR)/signoff || status=1; \
+	$(MAKE) eco-views || status=1; \
+	exit $$status
+
+# The sign-off command's lock, design, bench, coverage and mutants on the level's ECO configuration, which
+# need only the patched copy
+eco-signoff-ci:
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(ECO_SRC_DIR)/signoff-ci$(if $(GRADE),-$(GRADE))
+
+# The rebuilt base must be release 1.2's, byte for byte: its final DEF and netlist against their MD5s
+check-base:
+	md5sum -c eco/base-1.2.md5

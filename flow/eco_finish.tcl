@@ -92,6 +92,9 @@ if {!$base_timing} {
     }
     write_verilog -remove_cells $physical_only $eco_dir/bse_eco.v
 
+    # Save the database, which the timing views read
+    write_db $eco_dir/bse_eco.odb
+
     if {$violations > 0 || $wiring_faults > 0 || $antenna_nets > 0} {
         error "eco_finish: the spliced layout has $violations router violations, $wiring_faults wiring faults and $antenna_nets antenna nets"
     }

@@ -64,7 +64,16 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held with $shapes shapes, [llength $touched] nets to route"
 
 # Route the touched nets on the flow's layers
-# The M7 reservation comes with the DEF as routing blockages.
+# The M7 reservation comes with the DEF as routing blockages; count them as the flow's global route does, for
+# the M7 overflow check of the stage's route.
+set m7_tracks [llength [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]]
+set m7_blocked 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        incr m7_blocked
+    }
+}
+puts "groute: M7 has $m7_tracks tracks, $m7_blocked blocked, [expr {$m7_tracks - $m7_blocked}] kept"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M6 $route_adjustment
 set_global_routing_layer_adjustment M7 $route_adjustment_m7

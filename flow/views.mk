@@ -62,9 +62,11 @@ $(VIEWS_DIR)/bse_shift.sdc: $(SHIFT_SDC) $(SIGNOFF_CONFIG)
 
 # Write the timing view of one corner, in a session with only that corner's libraries, timed with the level's
 # own constraint variables
-$(VIEWS_DIR)/bse_%.lib: $(PNR_DIR)/7_final.odb $(FINAL_SPEF) $(VIEW_SCRIPTS) $(SIGNOFF_CONFIG)
+VIEW_DB = $(PNR_DIR)/7_final.odb
+
+$(VIEWS_DIR)/bse_%.lib: $(VIEW_DB) $(FINAL_SPEF) $(VIEW_SCRIPTS) $(SIGNOFF_CONFIG)
 	@mkdir -p $(VIEWS_DIR)
-	$(LEVEL_VARS) NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$* VIEW_DB=$(PNR_DIR)/7_final.odb VIEW_SPEF=$(FINAL_SPEF) \
+	$(LEVEL_VARS) NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(FINAL_SPEF) \
 	    VIEW_SDC=$(VIEWS_SDC) VIEW_LIB=$@ $(PNR_TIMEOUT) $(PNR) flow/views.tcl > $(VIEWS_DIR)/bse_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/bse_$*.log; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/bse_$*.log

@@ -196,8 +196,9 @@ class Netlist:
 
 
 # RTL files of the design, from design.json
-def design_files(root):
-    design = json.load(open(os.path.join(root, "design.json")))
+def design_files(root, design_file=None):
+    """RTL files and top of a design file; its paths are relative to the project's root."""
+    design = json.load(open(design_file or os.path.join(root, "design.json")))
     return [os.path.join(root, path) for path in design["files"]], design["top"]
 
 

@@ -34,13 +34,17 @@ scan-flush:
 # No unknown control output after the resets, in the RTL and the synthesized netlist
 xcheck:
 	rm -rf $(CHECKS_DIR)/xcheck
-	python3 scripts/xcheck.py --netlist $(or $(NETLIST),$(SYNTH_NETLIST)) --out $(CHECKS_DIR)/xcheck \
+	python3 scripts/xcheck.py --netlist $(or $(NETLIST),$(SYNTH_NETLIST)) --out $(CHECKS_DIR)/xcheck $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN)) \
 	    --simulator '$(CHECK_SIM)' --bench tb/xcheck/xcheck_tb.sv --rtl-models $(RTL_MODELS) \
 	    --cell-models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT_S)
 
 # Latency simulation, zero-delay: the netlist runs without SDF, and static timing covers the delays
-LATENCY_SIM = python3 scripts/latency_sim.py --simulator '$(CHECK_SIM)' \
-    --bench tb/bse_tb_model.sv tb/latency/latency_tb.sv --rtl-models $(RTL_MODELS) --cell-models $(CELL_MODELS) \
+# CHECK_DESIGN names another design file whose RTL the simulations compare with, and CHECK_BENCH_MODEL another
+# bench model, such as those of an ECO's patched copy.
+CHECK_DESIGN =
+CHECK_BENCH_MODEL = tb/bse_tb_model.sv
+LATENCY_SIM = python3 scripts/latency_sim.py --simulator '$(CHECK_SIM)' $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN)) \
+    --bench $(CHECK_BENCH_MODEL) tb/latency/latency_tb.sv --rtl-models $(RTL_MODELS) --cell-models $(CELL_MODELS) \
     --estimate-bound $(ESTIMATE_LATENCY_BOUND) --selection-bound $(SELECTION_LATENCY_BOUND) --timeout $(CHECK_TIMEOUT_S)
 
 # Both latency bounds, in the RTL and the placed netlist

@@ -84,6 +84,7 @@ def main():
                     "This is a " + ZERO_DELAY + ".")
     parser.add_argument("netlist")
     parser.add_argument("--root", default=".", help="repository, for design.json")
+    parser.add_argument("--design", help="design file whose RTL to simulate (default: design.json of --root)")
     parser.add_argument("--out", required=True, help="folder for the runs")
     parser.add_argument("--simulator", required=True, help="simulator command with {top} and {arguments}")
     parser.add_argument("--bench", nargs="+", required=True, help="bench files, packages first")
@@ -101,7 +102,7 @@ def main():
     print(f"latency_sim: {ZERO_DELAY}")
 
     # Run the RTL at the netlist's lane count, then the netlist
-    rtl_files, _ = design_files(args.root)
+    rtl_files, _ = design_files(args.root, args.design)
     netlist_copy = os.path.join(args.out, "netlist", "netlist.v")
     mapped = map_to_models(args.netlist, netlist_copy)
     print(f"latency_sim: {args.netlist}: {mapped} cell names mapped to the RVT models, {args.lanes} lanes")

@@ -11,6 +11,7 @@ from check_support import design_files, map_to_models, simulate
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after the resets.")
     parser.add_argument("--root", default=".", help="repository, for design.json")
+    parser.add_argument("--design", help="design file whose RTL to simulate (default: design.json of --root)")
     parser.add_argument("--out", required=True, help="folder for the runs")
     parser.add_argument("--simulator", required=True, help="simulator command with {top} and {arguments}")
     parser.add_argument("--bench", required=True)
@@ -22,7 +23,7 @@ def main():
 
     # List the runs: the RTL, then each netlist with its cells mapped to the models
     runs = []
-    rtl_files, _ = design_files(args.root)
+    rtl_files, _ = design_files(args.root, args.design)
     runs.append(("rtl", rtl_files + args.rtl_models))
     for netlist in args.netlist:
         folder, file_name = os.path.split(os.path.abspath(netlist))
