@@ -241,3 +241,39 @@ rehearsal is ``runs/eco-rehearsal-1.rst``.
      - The ECO stage holds every untouched net, the clock nets first, as special wiring in a scratch session, routes only the patch's nets, splices their wiring into the patched DEF and compares everything else with the base; it refuses a patch that touches a clock net.
      - the stage's comparison in each rehearsal; the comparison seen failing on a DEF with one untouched net moved by 72 nm
      - passes: 0 of 54,366 (R-A) and 0 of 54,364 (R-B) untouched nets changed
+
+
+Review of the plan for release 1.3, a functional change in metal only
+---------------------------------------------------------------------
+
+The plan of release 1.3 (weight 0 from 16 binades down, made in metal only
+on the release-1.2 base) was reviewed before the work began, against the
+requirements, the specification and the landed ECO stage. The review worked
+x = 4,095, 4,096, 5,631, 5,632, 8,191, 8,192 and 12,287, absent slots,
+padding and rows of 1 and 1,024 through the patch. Its two serious findings
+were taken into the plan. The ECO is ``eco/cutoff16``; its runs are
+``runs/eco-cutoff16-1.rst``, ``runs/signoff-11.rst``,
+``runs/signoff-12.rst`` and ``runs/release-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - CR-1
+     - Four NAND2 gates use two spare groups, since a group holds two NAND2, and the distance bar holds only after one group is used: a cell midway between two adjacent groups is 12.4 um from each and 33 um or more from the next, so the spare check fails after both are used.
+     - serious
+     - One group builds all four ORs, from its two NAND2 and its two AOI22 with B1 and B2 on the group's low tie (a NAND2 of A1 and A2). The group is chosen by the SR-3 bar over six candidates (``eco/cutoff16.tcl``); a second group only if timing needs it.
+     - ``make eco-checks`` (spare check with the used spares) on the patched layout, in eco-cutoff16-1 and in the release run
+     - passes: group 034 alone; 92 of 93 groups complete, largest distance 23.41 um (bar 25 um)
+   * - CR-2
+     - Editing the RTL and the bench in place makes make lay out a new base that already holds the change: the synthesis stamp hashes the RTL, the patch's instance names no longer match, and the frozen start is not release 1.2's.
+     - serious
+     - ``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` keep release 1.2's content; the changes are one patch, ``eco/cutoff16.patch``, that ``make eco-src`` applies to a copy in ``build/eco_src/cutoff16``. The ECO configurations read the copy's design file and its synthesis (``make eco-synth``); ``make check-base`` holds the rebuilt base to release 1.2's MD5s; CI builds the copy and runs design, bench, coverage and mutants on it.
+     - ``make release`` from a fresh clone (release-1.3): base MD5s, frozen, equiv and rtl against the copy
+     - passes in signoff-11 and signoff-12: base MD5s equal to release 1.2's, frozen 8 of 8, equiv and rtl 10,010 of 10,010 registers against the copy; the release run is in ``runs/release-1.3.rst``

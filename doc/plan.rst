@@ -119,8 +119,24 @@ Weights
 
 The row maximum is the signed maximum of the row's estimates. For each
 estimate, ``x = row_max - estimate`` is an unsigned number below 2^33, read
-with 8 fraction bits. The weight is 0 when ``x >= 5632`` (22 * 256).
-Otherwise, with ``n = x[12:8]`` (0 to 21), ``i = x[7:4]`` and ``r = x[3:0]``:
+with 8 fraction bits. The weight is 0 from a cutoff on: when ``x >= C``.
+
+* Release 1.3: ``C = 4096`` (16 * 256), 16 binades below the maximum.
+* Releases 1.0 to 1.2: ``C = 5632`` (22 * 256), 22 binades below the maximum.
+
+Release 1.3 moved the cutoff because at thresholds near 1 (0xFF00 and
+above) a row with a few heavy blocks selected every block down to 2^-21 of
+the maximum: hundreds of nearly empty key blocks that the gather engine
+fetches for nothing. A block 16 binades down holds under 2^-16 of the
+maximum's mass, and 1,024 of them together under 1/64 of it. The smallest
+nonzero weight becomes 32 (``x = 4095``). The row total, the stop limit and
+the selection change only for rows with blocks in the band
+``4096 <= x < 5632``, where release 1.2 gives weights 32 to 1. Release 1.3
+makes the change in metal only on the release-1.2 layout (section
+"Metal-only ECO").
+
+Otherwise, with ``n = x[12:8]`` (0 to 15 in release 1.3, 0 to 21 before),
+``i = x[7:4]`` and ``r = x[3:0]``:
 
 ``v = T[i] - (((T[i] - T[i+1]) * r) >> 4)``
 
@@ -174,7 +190,9 @@ The table holds ``T[i] = floor(2^22 * 2^(-i/16) + 0.5)``:
      -
      -
 
-The weight is 22 bits wide. Values the unit tests of the model check by hand:
+The weight is 22 bits wide. Values the unit tests of the model check by hand,
+for each cutoff (the release-1.3 model is the one in release 1.3's source
+patch; the model in ``model/`` is release 1.2's):
 
 .. list-table::
    :header-rows: 1
@@ -185,18 +203,41 @@ The weight is 22 bits wide. Values the unit tests of the model check by hand:
      - 16
      - 255
      - 256
+     - 3840
+     - 4095
+     - 4096
      - 5376
      - 5631
      - 5632
-   * - weight
+   * - weight, release 1.3
      - 2,097,152
      - 2,091,595
      - 2,008,239
      - 1,051,478
      - 1,048,576
+     - 64
+     - 32
+     - 0
+     - 0
+     - 0
+     - 0
+   * - weight, releases 1.0 to 1.2
+     - 2,097,152
+     - 2,091,595
+     - 2,008,239
+     - 1,051,478
+     - 1,048,576
+     - 64
+     - 32
+     - 32
      - 1
      - 0
      - 0
+
+Worked for ``x = 4095``: ``n = 15``, ``i = 15``, ``r = 15``;
+``v = 2,190,001 - ((92,849 * 15) >> 4) = 2,190,001 - 87,045 = 2,102,956``;
+``w = 2,102,956 >> 16 = 32``. For ``x = 4096`` release 1.2 gives
+``T[0] >> 17 = 32``, release 1.3 gives 0.
 
 The row total is the unsigned 32-bit sum of the row's weights. It is at most
 1,024 * 2^21 = 2^31, and at least 2^21 because the maximum has weight 2^21.
@@ -797,9 +838,9 @@ Metal-only ECO
 --------------
 
 A change that the spares can build is made in the metal and via layers
-alone, as a scripted stage on the routed base: ``make eco ECO=ecos/NAME.tcl``
-writes ``build/eco/NAME/``, and ``make eco-checks ECO=ecos/NAME.tcl`` runs
-the own checks on its result. ``ecos/README.rst`` gives the patch commands
+alone, as a scripted stage on the routed base: ``make eco ECO=eco/NAME.tcl``
+writes ``build/eco/NAME/``, and ``make eco-checks ECO=eco/NAME.tcl`` runs
+the own checks on its result. ``eco/README.rst`` gives the patch commands
 and the steps; in short:
 
 * The patch names the spares that it uses (``eco_use``) and the nets that
@@ -828,6 +869,31 @@ and the steps; in short:
 
 The rehearsal of the stage on the release-1.2 base is recorded in
 ``runs/eco-rehearsal-1.rst``.
+
+An ECO that changes function keeps the frozen design's RTL, bench, models,
+cases and scripts as they are, so that make rebuilds the base byte for byte.
+Its RTL, model, bench and case changes are one patch in ``eco/`` that
+``make eco-src`` applies to a copy under ``build/eco_src/``; the copy is
+synthesized (``make eco-synth``), and the patched layout is proved against
+that synthesis and the copy's RTL. The patched RTL makes the change at the
+same registers as the layout patch, so that the proof matches registers one
+to one. Each level has an ECO configuration with the level's limits, a
+``[frozen]`` table that starts from the rebuilt base's final DEF (base
+layers, pins, outline, ports and the supply layers V7, M8, V8 and M9 kept),
+goals of 0 cells added, removed and moved, and faults aimed at the patched
+files. A new case is seen to fail on the frozen RTL with the patched bench
+(``make eco-case-on-base``). The GDS of the patched layout is compared with
+the base's layer by layer (``make eco-masks``): the layers whose geometry
+differs are the masks that the revision needs, and a difference on a
+front-end layer or on V7 to M9 fails. Touched paths keep at least 50 ps of
+setup at SS at 800 ps and 30 ps of hold at FF, and one spare group serves a
+patch unless timing needs a second.
+
+Release 1.3 is such an ECO, ``eco/cutoff16``: the weight cutoff of section
+"Weights" moves from 5632 to 4096. Each exponent unit's new zero flag is
+``base_zero | base_shift[4]`` into ``final_zero``, a NAND2 of the two
+registers' QN nets, all four built from spare group 034. Its runs are in
+``runs/eco-cutoff16-1.rst`` and ``runs/release-1.3.rst``.
 
 
 Budgets

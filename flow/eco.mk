@@ -203,3 +203,10 @@ eco-signoff-ci:
 # The rebuilt base must be release 1.2's, byte for byte: its final DEF and netlist against their MD5s
 check-base:
 	md5sum -c eco/base-1.2.md5
+
+# Picture of the patch's new wiring: the touched nets' wires and the used spares in a window of the patched
+# layout (scripts/eco_picture.py; a picture only, it checks nothing)
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py --def $(ECO_DIR)/bse_eco.def --touched $(ECO_DIR)/touched_nets.txt \
+	    --used $(ECO_DIR)/used_spares.txt --platform $(PLATFORM_DIR) --out $(ECO_DIR)/eco_picture.png

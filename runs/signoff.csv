@@ -31,3 +31,35 @@ bse_1250,setup_slack_ns,0.019885
 bse_1250,synth_cells,39223
 bse_1250,timed_endpoints,63662
 bse_1250,wire_length_um,425415
+bse_1250_cutoff16,bench_cycles_per_estimate,16
+bse_1250_cutoff16,bench_row_latency_cycles,7327
+bse_1250_cutoff16,bench_row_period_cycles,16384
+bse_1250_cutoff16,cell_area_um2,7631.38
+bse_1250_cutoff16,core_area_um2,38804.7
+bse_1250_cutoff16,die_area_um2,40574.9
+bse_1250_cutoff16,excepted_endpoints,30455
+bse_1250_cutoff16,exceptions,14
+bse_1250_cutoff16,hold_slack_ns,0.011405
+bse_1250_cutoff16,max_delays_ns,0.8
+bse_1250_cutoff16,period_ns,0.8
+bse_1250_cutoff16,power_mw,74.8927
+bse_1250_cutoff16,setup_slack_ns,0.020072
+bse_1250_cutoff16,synth_cells,39082
+bse_1250_cutoff16,timed_endpoints,63662
+bse_1250_cutoff16,wire_length_um,425743
+bse_cutoff16,bench_cycles_per_estimate,16
+bse_cutoff16,bench_row_latency_cycles,7327
+bse_cutoff16,bench_row_period_cycles,16384
+bse_cutoff16,cell_area_um2,7631.38
+bse_cutoff16,core_area_um2,38804.7
+bse_cutoff16,die_area_um2,40574.9
+bse_cutoff16,excepted_endpoints,30455
+bse_cutoff16,exceptions,14
+bse_cutoff16,hold_slack_ns,0.011405
+bse_cutoff16,max_delays_ns,0.833
+bse_cutoff16,period_ns,0.833
+bse_cutoff16,power_mw,71.9781
+bse_cutoff16,setup_slack_ns,0.043875
+bse_cutoff16,synth_cells,39082
+bse_cutoff16,timed_endpoints,63662
+bse_cutoff16,wire_length_um,425743
