@@ -270,10 +270,10 @@ were taken into the plan. The ECO is ``eco/cutoff16``; its runs are
      - serious
      - One group builds all four ORs, from its two NAND2 and its two AOI22 with B1 and B2 on the group's low tie (a NAND2 of A1 and A2). The group is chosen by the SR-3 bar over six candidates (``eco/cutoff16.tcl``); a second group only if timing needs it.
      - ``make eco-checks`` (spare check with the used spares) on the patched layout, in eco-cutoff16-1 and in the release run
-     - passes: group 034 alone; 92 of 93 groups complete, largest distance 23.41 um (bar 25 um)
+     - passes in eco-cutoff16-1 and release-1.3: group 034 alone; 92 of 93 groups complete, largest distance 23.41 um (bar 25 um)
    * - CR-2
      - Editing the RTL and the bench in place makes make lay out a new base that already holds the change: the synthesis stamp hashes the RTL, the patch's instance names no longer match, and the frozen start is not release 1.2's.
      - serious
      - ``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` keep release 1.2's content; the changes are one patch, ``eco/cutoff16.patch``, that ``make eco-src`` applies to a copy in ``build/eco_src/cutoff16``. The ECO configurations read the copy's design file and its synthesis (``make eco-synth``); ``make check-base`` holds the rebuilt base to release 1.2's MD5s; CI builds the copy and runs design, bench, coverage and mutants on it.
      - ``make release`` from a fresh clone (release-1.3): base MD5s, frozen, equiv and rtl against the copy
-     - passes in signoff-11 and signoff-12: base MD5s equal to release 1.2's, frozen 8 of 8, equiv and rtl 10,010 of 10,010 registers against the copy; the release run is in ``runs/release-1.3.rst``
+     - passes in signoff-11 and signoff-12: base MD5s equal to release 1.2's, frozen 8 of 8, equiv and rtl 10,010 of 10,010 registers against the copy; and in the release run release-1.3 from a fresh clone of c81a826 (the same, lock passing); CI runs design, bench, coverage and mutants on the copy

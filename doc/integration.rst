@@ -17,6 +17,71 @@ The block comes in two speed grades from one commit: level ``bse`` at
 (1.25 GHz), whose own figures are in section "Speed grade 1.25 GHz (level
 ``bse_1250``)".
 
+Release 1.3: weights cut off at 16 binades, in metal only
+---------------------------------------------------------
+
+Release 1.3 changes one function: a key block 16 or more binades below the
+row maximum gets weight 0 (``x >= 4096``, where release 1.2 cuts off at
+``x >= 5632``; specification, section "Weights"). The change is made in the
+metal and via layers of the release-1.2 layout (ECO ``eco/cutoff16``,
+section "Release 1.3" of the README). What changes for you:
+
+* Selection: only rows that hold key blocks in the band ``4096 <= x <
+  5632`` below their maximum change. In release 1.2 such blocks weigh 32
+  to 1 and are selected at thresholds near 1 (0xFF00 and above); in 1.3
+  they weigh 0, so they are neither selected nor counted in the row total
+  and the stop limit. Such a row sends fewer indices, so the gather engine
+  fetches fewer key blocks. Index beats, their format and the handshake are
+  unchanged; the smallest nonzero weight is 32.
+* Timing views: take those of release 1.3, written from the patched layout
+  and checked against signoff-12 (``bse``) and signoff-11 (``bse_1250``),
+  38 of 38 within 2% of the period. They are written again because the
+  netlist and the parasitics changed. ``make eco-view-files ECO=eco/cutoff16.tcl`` writes those of
+  ``bse`` into ``build/eco/cutoff16/views``, with ``GRADE=1250`` those of
+  ``bse_1250`` into ``build/eco/cutoff16/1250/views``; the GDS, netlist and
+  parasitics there are the patched ones.
+* Unchanged: pins, pin layers and edges, the outline, the abstract (the same
+  file as release 1.2's; its checks passed 9 of 9 against the patched DEF
+  for each level), the M7 reservation (the patch's M7 wires keep off the
+  reserved tracks), the supply straps, the bump pattern, the port budgets,
+  the clock arrivals and the figures of the sections below, except those
+  in the table here.
+* Masks: the revision changes V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
+  and M7, 12 masks. Every front-end layer, M1 and V7 to M9 are the same as
+  in release 1.2 (``make eco-masks``, layer by layer on the two GDS files).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``bse``, 833 ps (signoff-12)
+     - ``bse_1250``, 800 ps (signoff-11)
+   * - Worst setup, functional, SS / TT / FF
+     - +43.9 / +148.0 / +206.2 ps
+     - +20.1 / +132.0 / +190.2 ps
+   * - Worst hold, functional and shift, SS / TT / FF
+     - +36.6 / +21.8 / +11.4 ps
+     - +36.6 / +21.8 / +11.4 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +164.7 / +261.2 / +312.5 ps
+     - +144.7 / +241.2 / +292.5 ps
+   * - Mean register arrival of ``clk``, SS / TT / FF
+     - 237.8 / 172.1 / 135.4 ps
+     - the same layout
+   * - Static IR drop, VDD / VSS
+     - 1.16% (7.28 mV) / 1.47% (9.28 mV)
+     - 1.20% (7.57 mV) / 1.53% (9.66 mV)
+   * - Power at SS on the workload
+     - 72.0 mW
+     - 74.9 mW
+
+Hold inside the block keeps +11.4 ps at FF in both levels, above the 6 ps
+kept for flat timing at the top. Release 1.3 is commit c81a826; its
+release run, release-1.3 (``make release`` on a fresh clone with an empty
+build folder), rebuilt the base byte-identical to release 1.2, applied the
+ECO and ended in SIGNOFF PASS for both levels (``runs/release-1.3.rst``).
+
 Release 1.2: one base with spare cells
 --------------------------------------
 

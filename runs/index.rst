@@ -59,6 +59,10 @@ signoff-11      cdf6d1b   whole sign-off    +20.1 ps    0        +11.4 ps       
 (bse_1250 ECO)            SIGNOFF PASS
 signoff-12      cdf6d1b   whole sign-off    +43.9 ps    0        +11.4 ps         0         0      7,631
 (bse ECO)                 SIGNOFF PASS
+release-1.3     c81a826   release sign-off  +43.9 ps    0        +11.4 ps         0         0      7,631
+(bse ECO)                 SIGNOFF PASS
+release-1.3     c81a826   release sign-off  +20.1 ps    0        +11.4 ps         0         0      7,631
+(bse_1250 ECO)            SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
