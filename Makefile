@@ -142,8 +142,6 @@ check-grades:
 ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan latency-32
 	$(MAKE) check-spares FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) GRADE=1250 signoff-ci early
-	$(MAKE) eco-src eco-case-on-base eco-signoff-ci ECO=$(RELEASE_ECO)
-	$(MAKE) GRADE=1250 eco-signoff-ci ECO=$(RELEASE_ECO)
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
@@ -172,22 +170,38 @@ signoff: final view-files
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Release 1.3: the release-1.2 base rebuilt and held to its files' MD5s, the ECO of eco/ applied to it, and
-# each level's ECO configuration signed off as a release on the one patched layout, one whole sign-off at a
-# time, each with its views; then the patched layout's own checks with the mask comparison, and the new cases
-# failing on the frozen RTL. It fails if any step fails. Release 1.2 signs off the base itself: make signoff
-# and make GRADE=1250 signoff, as a release with RELEASE=1.
-RELEASE_ECO = eco/cutoff16.tcl
+# The fold of release 1.3's source patch: rtl/, model/, tb/ and tests/cases must equal release 1.3's patched
+# copy, which is commit c81a826's tree with that commit's eco/cutoff16.patch applied and its cases written by the
+# patched case generator. Prints every difference and fails on any.
+FOLD_COMMIT = c81a826
+FOLD_DIR = $(BASE_BUILD)/fold
+FOLD_TREES = rtl model tb tests/cases
+.PHONY: fold-check
+fold-check:
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/copy
+	git archive $(FOLD_COMMIT) rtl model tb eco/cutoff16.patch | tar -x -C $(FOLD_DIR)/copy
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FOLD_DIR)/copy < $(FOLD_DIR)/copy/eco/cutoff16.patch
+	rm -rf $(FOLD_DIR)/copy/eco
+	python3 $(FOLD_DIR)/copy/model/gen_cases.py --out $(FOLD_DIR)/copy/tests/cases > $(FOLD_DIR)/gen_cases.log
+	status=0; \
+	for tree in $(FOLD_TREES); do \
+	    diff -r --exclude=__pycache__ $(FOLD_DIR)/copy/$$tree $$tree || status=1; \
+	done; \
+	files=$$(cd $(FOLD_DIR)/copy && find $(FOLD_TREES) -type f -not -path '*__pycache__*' | wc -l); \
+	if test $$status = 0; then echo "fold-check: PASS: $$files files of $(FOLD_TREES) equal release 1.3's patched copy"; \
+	else echo "fold-check: FAIL: $(FOLD_TREES) differ from release 1.3's patched copy"; fi; \
+	exit $$status
+
+# Release 2.0: the base built from rtl/, which carries release 1.3's function, and both levels signed off on it
+# as releases, one whole sign-off at a time: level bse, then level bse_1250, each with its views and own checks.
+# It fails if any step fails. Release 1.3, an ECO on release 1.2's base, is built by commit c81a826; its ECO's
+# targets refuse any other base (flow/eco.mk).
 RELEASE_GRADES = 1250
 .PHONY: release
 release:
-	$(MAKE) final
-	$(MAKE) check-base
-	$(MAKE) eco-src eco-synth eco ECO=$(RELEASE_ECO)
 	status=0; \
-	$(MAKE) eco-signoff ECO=$(RELEASE_ECO) RELEASE=1 || status=1; \
+	$(MAKE) signoff RELEASE=1 || status=1; \
 	for grade in $(RELEASE_GRADES); do \
-	    $(MAKE) GRADE=$$grade eco-signoff ECO=$(RELEASE_ECO) RELEASE=1 || status=1; \
+	    $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
 	done; \
-	$(MAKE) eco-checks eco-case-on-base ECO=$(RELEASE_ECO) || status=1; \
 	exit $$status

@@ -121,7 +121,11 @@ The row maximum is the signed maximum of the row's estimates. For each
 estimate, ``x = row_max - estimate`` is an unsigned number below 2^33, read
 with 8 fraction bits. The weight is 0 from a cutoff on: when ``x >= C``.
 
-* Release 1.3: ``C = 4096`` (16 * 256), 16 binades below the maximum.
+* Releases 1.3 and 2.0: ``C = 4096`` (16 * 256), 16 binades below the
+  maximum. Release 1.3 carries it as a metal-only change of the release-1.2
+  layout; release 2.0 carries the same cutoff in the RTL
+  (``rtl/bse_exp2.v``), with the bench, the models and the cases of
+  release 1.3.
 * Releases 1.0 to 1.2: ``C = 5632`` (22 * 256), 22 binades below the maximum.
 
 Release 1.3 moved the cutoff because at thresholds near 1 (0xFF00 and
@@ -135,7 +139,7 @@ the selection change only for rows with blocks in the band
 makes the change in metal only on the release-1.2 layout (section
 "Metal-only ECO").
 
-Otherwise, with ``n = x[12:8]`` (0 to 15 in release 1.3, 0 to 21 before),
+Otherwise, with ``n = x[12:8]`` (0 to 15 in releases 1.3 and 2.0, 0 to 21 before),
 ``i = x[7:4]`` and ``r = x[3:0]``:
 
 ``v = T[i] - (((T[i] - T[i+1]) * r) >> 4)``
@@ -191,8 +195,8 @@ The table holds ``T[i] = floor(2^22 * 2^(-i/16) + 0.5)``:
      -
 
 The weight is 22 bits wide. Values the unit tests of the model check by hand,
-for each cutoff (the release-1.3 model is the one in release 1.3's source
-patch; the model in ``model/`` is release 1.2's):
+for each cutoff (the model in ``model/`` is release 1.3's and 2.0's; release
+1.2's is the one at release 1.2's commit):
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +213,7 @@ patch; the model in ``model/`` is release 1.2's):
      - 5376
      - 5631
      - 5632
-   * - weight, release 1.3
+   * - weight, releases 1.3 and 2.0
      - 2,097,152
      - 2,091,595
      - 2,008,239
@@ -237,7 +241,7 @@ patch; the model in ``model/`` is release 1.2's):
 Worked for ``x = 4095``: ``n = 15``, ``i = 15``, ``r = 15``;
 ``v = 2,190,001 - ((92,849 * 15) >> 4) = 2,190,001 - 87,045 = 2,102,956``;
 ``w = 2,102,956 >> 16 = 32``. For ``x = 4096`` release 1.2 gives
-``T[0] >> 17 = 32``, release 1.3 gives 0.
+``T[0] >> 17 = 32``, releases 1.3 and 2.0 give 0.
 
 The row total is the unsigned 32-bit sum of the row's weights. It is at most
 1,024 * 2^21 = 2^31, and at least 2^21 because the maximum has weight 2^21.

@@ -25,7 +25,11 @@ that change function" below.
        weight 0 from 22 binades (5,632)
 
 ``base-1.2.md5`` holds the MD5 sums of release 1.2's final DEF and netlist; ``make check-base`` holds the
-rebuilt base to them.
+rebuilt base to them. The ECO ``cutoff16`` is kept as release 1.3's record. It applies to release 1.2's base
+alone, which commit c81a826 builds: every one of its targets (``make eco``, ``eco-src``, ``eco-synth``,
+``eco-bench``, ``eco-case-on-base``, ``eco-signoff``, ``eco-signoff-ci``, ``eco-views``, ``eco-checks``)
+first holds the base in ``ECO_BASE_DIR`` to these sums and refuses any other. From release 2.0 on, its source
+patch is in ``rtl/``, ``model/`` and ``tb/``, so it no longer applies to a copy of them either.
 
 Metal-only patches
 ------------------

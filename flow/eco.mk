@@ -15,7 +15,21 @@ ECO_ENV = ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO) SDC_F
     NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 ECO_TIMEOUT = timeout 3600
 
-.PHONY: eco
+.PHONY: eco eco-base-guard
+
+# An ECO made for one base names that base's final files by their MD5 sums, and every target of the ECO
+# refuses to run unless the base in $(ECO_BASE_DIR) is that one. Release 1.3's cutoff16 applies to release
+# 1.2's base alone, which commit c81a826 builds; on a later base its patch would name cells and nets that the
+# new synthesis has renumbered, and its source patch is already in rtl/, model/ and tb/.
+ECO_BASE_MD5_cutoff16 = eco/base-1.2.md5
+ECO_BASE_MD5 = $(ECO_BASE_MD5_$(ECO_NAME))
+
+eco-base-guard:
+	@if test -n "$(ECO_BASE_MD5)"; then \
+	    sed 's| build/pnr/| $(ECO_BASE_DIR)/|' $(ECO_BASE_MD5) | md5sum --status -c 2> /dev/null || { \
+	        echo "eco: $(ECO_NAME) applies only to the base of $(ECO_BASE_MD5) (release 1.2, built by commit c81a826);"; \
+	        echo "eco: the base in $(ECO_BASE_DIR) is not that one, so $(ECO_NAME) is refused"; exit 1; }; \
+	fi
 
 # Run one step of the stage with its log, print its main lines and its time
 # $(1) step, $(2) command, $(3) log, $(4) lines to print
@@ -28,7 +42,7 @@ define eco_step
 	    | tee -a $(ECO_DIR)/times.txt
 endef
 
-eco: $(ECO_SCRIPTS)
+eco: $(ECO_SCRIPTS) eco-base-guard
 	@test -n "$(ECO)" || { echo "eco: name the patch, as in make eco ECO=eco/NAME.tcl"; exit 1; }
 	@test -f "$(ECO)" || { echo "eco: no patch $(ECO)"; exit 1; }
 	@for file in $(ECO_BASE_DIR)/7_final.odb $(ECO_BASE_DIR)/bse_final.def $(ECO_BASE_DIR)/m7_reserved_tracks.txt; do \
@@ -72,7 +86,7 @@ eco: $(ECO_SCRIPTS)
 # release on the patched netlist, with the copy's RTL and bench model: SLVT share, four-state reset check,
 # both latency bounds; and the M7 overflow of the stage's global route and the comparison of the masks.
 .PHONY: eco-checks
-eco-checks:
+eco-checks: eco-base-guard
 	@test -f $(ECO_DIR)/bse_eco.def || { echo "eco-checks: no patched layout in $(ECO_DIR); run make eco first"; exit 1; }
 	$(MAKE) scan-flush NETLIST=$(ECO_DIR)/bse_eco.v CHECKS_DIR=$(ECO_DIR)/checks
 	$(MAKE) check-spares FINAL_DEF=$(ECO_DIR)/bse_eco.def FINAL_NETLIST=$(ECO_DIR)/bse_eco.v \
@@ -112,7 +126,7 @@ ECO_LEVEL_DIR = $(ECO_DIR)$(if $(GRADE),/$(GRADE))
 
 .PHONY: eco-src eco-synth eco-bench eco-case-on-base
 
-eco-src:
+eco-src: eco-base-guard
 	@test -n "$(ECO)" || { echo "eco-src: name the patch, as in make eco-src ECO=eco/NAME.tcl"; exit 1; }
 	@test -f $(ECO_SOURCE_PATCH) || { echo "eco-src: no source patch $(ECO_SOURCE_PATCH)"; exit 1; }
 	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/model $(ECO_SRC_DIR)/tb $(ECO_SRC_DIR)/tests
@@ -126,11 +140,11 @@ eco-src:
 	python3 scripts/eco_design.py design_1250.json $(ECO_SRC_DIR) $(basename $(ECO))_1250.json --check
 
 # Synthesize the copy's RTL as the base was synthesized: the netlist that the patched layout is proved against
-eco-synth:
+eco-synth: eco-base-guard
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_FILE=$(basename $(ECO)).json
 
 # Every bench run of the copy's design file, in the simulator
-eco-bench:
+eco-bench: eco-base-guard
 	$(MAKE) bench DESIGN_FILE=$(ECO_DESIGN) BUILD=$(ECO_SRC_DIR)$(if $(GRADE),/$(GRADE))
 
 # The cases that the source patch adds, run by the copy's bench on the frozen RTL: the check passes only when
@@ -139,7 +153,7 @@ ECO_CASE_DESIGN = design.json
 ECO_ON_BASE_DIR = $(ECO_SRC_DIR)/on_base
 eco_json = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
 
-eco-case-on-base:
+eco-case-on-base: eco-base-guard
 	@test -f $(ECO_SRC_DIR)/tests/cases/index.txt || { echo "eco-case-on-base: no patched copy; run make eco-src first"; exit 1; }
 	rm -rf $(ECO_ON_BASE_DIR) && mkdir -p $(ECO_ON_BASE_DIR)/cases $(ECO_ON_BASE_DIR)/sim
 	awk 'NR == FNR { seen[$$1] = 1; next } /^\/\// || !($$1 in seen)' tests/cases/index.txt \
@@ -174,10 +188,10 @@ ECO_VIEW_VARS = VIEWS_DIR=$(ECO_LEVEL_DIR)/views VIEWS_SIGNOFF=$(ECO_LEVEL_DIR)/
 .PHONY: eco-views eco-view-files
 # make -o keeps the flow's rules from remaking the patched files from the base
 ECO_VIEW_OLD = $(addprefix -o $(ECO_DIR)/,bse_eco.def bse_eco.gds bse_eco.v bse_eco.spef bse_eco.odb) -o $(FINAL_LEF)
-eco-view-files:
+eco-view-files: eco-base-guard
 	$(MAKE) $(ECO_VIEW_OLD) view-files $(ECO_VIEW_VARS)
 
-eco-views:
+eco-views: eco-base-guard
 	$(MAKE) $(ECO_VIEW_OLD) views $(ECO_VIEW_VARS)
 
 # Damage a GDS in the project's copy for the mask comparison's fault: one shape on a front-end layer
@@ -188,7 +202,7 @@ fault-damage-gds:
 # Sign-off of the patched layout at the level (GRADE as for make signoff), then its views and their checks
 # The view files come first, since the release faults damage a copy of the abstract.
 .PHONY: eco-signoff eco-signoff-ci check-base
-eco-signoff: eco-view-files
+eco-signoff: eco-base-guard eco-view-files
 	status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(ECO_LEVEL_DIR)/signoff || status=1; \
 	$(MAKE) eco-views || status=1; \
@@ -196,7 +210,7 @@ eco-signoff: eco-view-files
 
 # The sign-off command's lock, design, bench, coverage and mutants on the level's ECO configuration, which
 # need only the patched copy
-eco-signoff-ci:
+eco-signoff-ci: eco-base-guard
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(ECO_SRC_DIR)/signoff-ci$(if $(GRADE),-$(GRADE))
 

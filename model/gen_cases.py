@@ -272,6 +272,34 @@ def case_long_then_short(rng):
     return rows
 
 
+def case_cutoff_band(rng):
+    """Rows whose selection the band 4,096 <= x < 5,632 below the row maximum decides (release 1.3).
+
+    Release 1.2 and earlier weigh an estimate x below the maximum down to x = 5,631 (weights 32 to 1 in
+    the band); release 1.3 gives the band weight 0. Each row meets its threshold with the maximum alone
+    once the band weighs nothing, and needs band blocks while it weighs 32 to 1.
+    """
+    rows = []
+    top = rng.randrange(1 << 16, 1 << 20)
+
+    # Short rows at 0xFFFF: the band's 32s outweigh 2^-16 of the row
+    rows.append(designed_row(rng, [top - x for x in (0, 4096, 4097)], model.Settings(3, 0xFFFF, 0)))
+    distances = [0, 4095, 4096, 4100, 5000, 5631, 5632, 8000]
+    rng.shuffle(distances)
+    rows.append(designed_row(rng, [top - x for x in distances], model.Settings(8, 0xFFFF, 3)))
+
+    # 0xFFF0: 39 band blocks outweigh 2^-12 of the row
+    distances = [0] + [rng.randrange(4096, 4352) for _ in range(39)]
+    rng.shuffle(distances)
+    rows.append(designed_row(rng, [top - x for x in distances], model.Settings(40, 0xFFF0, 1)))
+
+    # 0xFF00: 299 band blocks near its top outweigh 1/256 of the row; x = 4,095 keeps its weight of 32
+    distances = [0, 4095] + [rng.randrange(4096, 4128) for _ in range(299)]
+    rng.shuffle(distances)
+    rows.append(designed_row(rng, [top - x for x in distances], model.Settings(301, 0xFF00, 0)))
+    return rows
+
+
 CASES = (
     ("fp8_corners", case_fp8_corners),
     ("ties", case_ties),
@@ -279,6 +307,7 @@ CASES = (
     ("thresholds", case_thresholds),
     ("short_rows", case_short_rows),
     ("long_then_short", case_long_then_short),
+    ("cutoff_band", case_cutoff_band),
 )
 
 

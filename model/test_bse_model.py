@@ -182,10 +182,21 @@ class ExponentTest(unittest.TestCase):
         self.assertEqual(model.weight(16), 2008239)
         self.assertEqual(model.weight(255), 1051478)
         self.assertEqual(model.weight(256), 1048576)
-        self.assertEqual(model.weight(5376), 1)
+        self.assertEqual(model.weight(3840), 64)
+        self.assertEqual(model.weight((1 << 33) - 1), 0)
+
+    def test_cutoff_at_16_binades(self):
+        # Release 1.3 weighs nothing from x = 4096 (16 * 256) on; worked by hand:
+        # x = 4095: n = 15, i = 15, r = 15; 2190001 - ((2190001 - 2097152) * 15 >> 4) = 2190001 - 87045
+        # = 2102956, shifted right by 16 gives 32.
+        self.assertEqual(model.EXP_LIMIT, 4096)
+        self.assertEqual(model.weight(4095), 32)
+        self.assertEqual(model.weight(4096), 0)
         self.assertEqual(model.weight(5631), 0)
         self.assertEqual(model.weight(5632), 0)
-        self.assertEqual(model.weight((1 << 33) - 1), 0)
+        for x in range(4096, 5632):
+            self.assertEqual(model.weight(x), 0)
+        self.assertEqual(min(model.weight(x) for x in range(4096)), 32)
 
     def test_monotonic_and_bounded(self):
         previous = model.weight(0)

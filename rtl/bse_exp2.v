@@ -121,7 +121,10 @@ module bse_exp2 (
     always @(posedge clk) begin
         interpolated <= difference[22:1];
         final_shift <= base_shift;
-        final_zero <= base_zero;
+        // Weight 0 from 16 binades down (distance 4096 and more, bit 12 of the shift's distance). The term is
+        // taken here, between two registers of the same gated clock, because the metal-only change of
+        // release 1.3 builds it at this register from spare gates, and the proof matches registers one to one.
+        final_zero <= base_zero | base_shift[4];
     end
 
     // Scale by 2^-(n+1)

@@ -692,27 +692,31 @@ module bse_tb;
     int key_base;
     int expected_base;
     bit [30:0] settings;
+    string cases_dir;
 
-    index_file = $fopen("tests/cases/index.txt", "r");
+    // The cases' folder: +cases=FOLDER, else tests/cases
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    index_file = $fopen({cases_dir, "/index.txt"}, "r");
     if (index_file == 0)
-      fail("tests/cases/index.txt cannot be read");
+      fail({cases_dir, "/index.txt cannot be read"});
     cases = 0;
     idx_percent = 80;
     while ($fgets(line, index_file)) begin
       if (line.len() < 2 || line.substr(0, 1) == "//")
         continue;
       if ($sscanf(line, "%s %d %d %d %d %d", name, rows, blocks, query_beats, key_beats_total, expected_beats) != 6)
-        fail({"unreadable line in tests/cases/index.txt: ", line});
+        fail({"unreadable line in ", cases_dir, "/index.txt: ", line});
       if (query_beats != 64 * rows || key_beats_total != 16 * blocks || rows > 1024 || key_beats_total > 65536 || expected_beats > 16384)
-        fail({"inconsistent sizes in tests/cases/index.txt: ", line});
+        fail({"inconsistent sizes in ", cases_dir, "/index.txt: ", line});
 
       // Start each case from a core reset
       if (cases > 0)
         core_reset(core_reset_ns);
-      $readmemh({"tests/cases/", name, ".cfg.hex"}, case_settings, 0, rows - 1);
-      $readmemh({"tests/cases/", name, ".qry.hex"}, case_query, 0, query_beats - 1);
-      $readmemh({"tests/cases/", name, ".key.hex"}, case_keys, 0, key_beats_total - 1);
-      $readmemh({"tests/cases/", name, ".exp.hex"}, case_expected, 0, expected_beats - 1);
+      $readmemh({cases_dir, "/", name, ".cfg.hex"}, case_settings, 0, rows - 1);
+      $readmemh({cases_dir, "/", name, ".qry.hex"}, case_query, 0, query_beats - 1);
+      $readmemh({cases_dir, "/", name, ".key.hex"}, case_keys, 0, key_beats_total - 1);
+      $readmemh({cases_dir, "/", name, ".exp.hex"}, case_expected, 0, expected_beats - 1);
 
       // Queue each row and compare the model with the case
       key_base = 0;
@@ -744,7 +748,7 @@ module bse_tb;
     end
     $fclose(index_file);
     if (cases == 0)
-      fail("tests/cases/index.txt lists no case");
+      fail({cases_dir, "/index.txt lists no case"});
   endtask
 
   // Random valid and ready on every port, short rows, settings changed every row

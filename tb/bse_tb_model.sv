@@ -40,7 +40,8 @@ package bse_tb_model;
     int i;
     int r;
 
-    if (x >= 5632) return 0;
+    // Weight 0 from 16 binades below the row maximum (release 1.3; release 1.2 and earlier: 5632)
+    if (x >= 4096) return 0;
     n = int'(x[12:8]);
     i = int'(x[7:4]);
     r = int'(x[3:0]);
