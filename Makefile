@@ -146,7 +146,7 @@ ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-floorplan check-reserved-tracks check-spares
+	$(MAKE) check-floorplan check-reserved-tracks check-spares check-gds-layers
 	$(MAKE) m7-overflow
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \

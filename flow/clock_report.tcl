@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 switch $::env(REPORT_PARASITICS) {
     placement { estimate_parasitics -placement }
     global { estimate_parasitics -global_routing }
-    extracted { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+    extracted { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing }
     default { error "unknown parasitics $::env(REPORT_PARASITICS)" }
 }
 

@@ -21,7 +21,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The router's own repair reads its extraction of the clock nets differently, and leaves port registers
 # behind late clock gates short of hold by up to 30 ps in a fresh session. The repaired nets are routed
 # again in place.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# -for_timing hands the extraction to the timer at once (without it the timer sees no wires: LPN-0014).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corner_slack final-routed
 set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
 global_route -start_incremental
@@ -45,7 +46,11 @@ puts "final: [flow_wiring_faults] wiring faults"
 check_antennas
 
 # Extract and time at each corner
+# The hand-off SPEF is written from the full extraction and read back, so that the closing figures time the
+# wires of the SPEF that the views and the checks read.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/7_final.spef
+read_spef $::env(RESULTS_DIR)/7_final.spef
 report_corner_slack final
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
     -digits 1 > $::env(RESULTS_DIR)/7_final_paths.rpt
@@ -68,7 +73,6 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/7_final_logic.v
-write_spef $::env(RESULTS_DIR)/7_final.spef
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/7_final_raw.lef
 
 # Analyze the supply grid at SS

@@ -41,6 +41,9 @@ source flow/tracks_m7.tcl
 # Place the pins
 source flow/pins.tcl
 
+# Keep the ring domain by its pins on the south edge
+source flow/ring_region.tcl
+
 # Report the starting utilization
 source flow/utilization.tcl
 report_block_usage floorplan

@@ -7,7 +7,7 @@ PNR_TIMEOUT = timeout 3600
 PICTURE_WIDTH = 300
 
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
-    flow/spares.tcl flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/utilization.tcl
+    flow/spares.tcl flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/ring_region.tcl flow/utilization.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
 GROUTE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/groute.tcl
 
@@ -32,7 +32,7 @@ $(PNR_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
-	grep -E '^(floorplan: (core|[0-9])|m7:|scan_swap:)' $(PNR_DIR)/1_floorplan.log
+	grep -E '^(floorplan: (core|[0-9])|m7:|scan_swap:|ring_region:)' $(PNR_DIR)/1_floorplan.log
 
 # Placement: scan chains, timing-driven placement and repair at the slow corner
 place: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -42,7 +42,7 @@ $(PNR_DIR)/place.sha256: $(PNR_DIR)/1_floorplan.odb FORCE
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,$(PNR_DIR)/2_place.log)
-	grep -E '^(place: (core|[0-9]|scan)|scan_stitch: [0-9]|worst slack|tns)' $(PNR_DIR)/2_place.log
+	grep -E '^(place: (core|[0-9]|scan|[0-9]+ port)|scan_stitch: [0-9]|worst slack|tns)' $(PNR_DIR)/2_place.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
 	cp $(PNR_DIR)/2_place.def $(PLACED_DEF)
@@ -172,9 +172,19 @@ $(FINAL_LEF): $(PNR_DIR)/7_final.odb $(FINAL_DEF) scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --lef $(PNR_DIR)/7_final_raw.lef --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
 	    --def $(FINAL_DEF) --out $@
 
-# GDS: the layout's wires with the kit's cell layouts, SRAMs as black boxes
-$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
-	$(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --top bse --out $@
+# GDS: the layout's wires with the kit's cell layouts, SRAMs as black boxes; every layer of it must be one of
+# the kit's layer map, and the layer list is kept beside it
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py scripts/check_gds_layers.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --top bse --out $(basename $@).new.gds
+	$(PYTHON_KLAYOUT) scripts/check_gds_layers.py --gds $(basename $@).new.gds --top bse --platform $(PLATFORM_DIR) \
+	    > $(basename $@)_layers.txt || { cat $(basename $@)_layers.txt; exit 1; }
+	tail -n 2 $(basename $@)_layers.txt
+	mv $(basename $@).new.gds $@
+
+# The layer list of the final GDS
+.PHONY: check-gds-layers
+check-gds-layers: $(FINAL_GDS)
+	$(PYTHON_KLAYOUT) scripts/check_gds_layers.py --gds $(FINAL_GDS) --top bse --platform $(PLATFORM_DIR)
 
 # Clock insertion and skew by group at SS and FF, on the stage named by CLOCK_STAGE
 CLOCK_STAGE = 4_cts

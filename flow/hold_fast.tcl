@@ -34,19 +34,24 @@ proc report_fast_slack {stage} {
 }
 
 # Repair hold on extracted wires and route the repaired nets again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# -for_timing hands the extraction to the timer at once; without it the timer keeps what it had (no wires
+# in a fresh session, the tool's message LPN-0014), and the first report read hold as if unrouted.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_fast_slack hold-fast-routed
 set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
 global_route -start_incremental
 set before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+# This session cannot see setup at SS, so it mends only the ends that miss the margin: the tool's padding of
+# ends that meet hold narrowly (RSZ-9495) put two hold buffers on scan_en into the ring domain, which then
+# missed setup at SS by 8.4 ps. The stages with both corners loaded pad with setup in view.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 puts "hold-fast: hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/6_hold_drc.rpt -droute_time_limit $route_repair_time_limit -verbose 0
 
 # Report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_fast_slack hold-fast
 puts "hold-fast: [detailed_route_num_drvs] violations left by the router"
 

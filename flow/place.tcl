@@ -62,6 +62,22 @@ global_placement -timing_driven -density $place_density
 # Every port that switches gets a buffer of its own, so that no outside load or driver meets the logic.
 buffer_ports -inputs -outputs
 
+# Keep each port's own buffer
+# Setup repair may otherwise take a port buffer out and drive logic from the port: with the ring domain at
+# the south edge it did so for rst_n, whose two synchronizers lie far apart, and the sign-off's port_buffers
+# item failed. The net between each port and its buffer is held, so the buffer stays; it may still be sized.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    if {![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr held
+}
+puts "place: $held port nets held between port and buffer"
+
 # Repair slew, load and fanout
 # scan_en reaches every scan flop and clock gate, so this step builds its buffer tree.
 estimate_parasitics -placement

@@ -71,6 +71,11 @@ set sram_strap_pitch 3.072
 
 # Placement
 set place_density 0.60
+
+# Ring domain region at the south edge (flow/ring_region.tcl): its width in um, centred on the ring pins, and
+# the share of its area that the ring domain's registers and clock gates take
+set ring_region_width 20.0
+set ring_region_density 0.25
 set max_placed_utilization 0.56
 set setup_margin 0
 set reset_ports {^(rst_n|ring_rst_n)$}

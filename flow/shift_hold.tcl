@@ -37,7 +37,9 @@ proc report_mode_slack {stage} {
 }
 
 # Repair hold on extracted wires and route the repaired nets again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# -for_timing hands the extraction to the timer at once; without it the timer keeps what it had (no wires
+# in a fresh session, the tool's message LPN-0014), and the first report read hold as if unrouted.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_mode_slack shift-routed
 global_route -start_incremental
 set before [llength [[ord::get_db_block] getInsts]]
@@ -48,7 +50,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/6_shift_drc.rpt -droute_time_limit $route_repair_time_limit -verbose 0
 
 # Report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_mode_slack shift
 puts "shift: [detailed_route_num_drvs] violations left by the router"
 

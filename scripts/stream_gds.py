@@ -33,6 +33,10 @@ def main():
             sys.exit("missing LEF %s" % path)
     options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
+    # Placement blockages and regions guide the placer and are no mask: the kit's layer map has no layer for them, so they
+    # are not streamed (scripts/check_gds_layers.py holds the GDS to the map)
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
 
     # Read the DEF: wires, vias, pins and cell placements
     print("reading %s with %d LEF files" % (args.def_file, len(lef_files)), flush=True)
