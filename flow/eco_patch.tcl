@@ -174,6 +174,91 @@ proc eco_disconnect {inst_name pin} {
     eco_log "disconnect $inst_name/$pin from [$old getName]"
 }
 
+# Queries: a patch finds its targets from the RTL's names of registers and wrapper instances and from the pins
+# and nets that join them, never from the numbers that synthesis gives to other cells and nets. Each query
+# fails unless it finds exactly what it asks for, and logs what it found.
+
+# The instance of the register named REG in the RTL (hierarchical name, as u_thresh.product[17])
+# Synthesis keeps the name and adds a suffix that names the register's kind, $_DFF_P_ or $_DFFE_PP_.
+# The layout keeps the brackets of a bus bit escaped (u_thresh.product\[17\]), so the query escapes them too.
+proc eco_register {reg} {
+    set key [string map {[ \\[ ] \\]} $reg]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {$name eq $key || [string first "${key}\$_" $name] == 0} {
+            lappend found $name
+        }
+    }
+    if {[llength $found] != 1} {
+        eco_fail "register $reg: [llength $found] instances match ([join $found {, }])"
+    }
+    set name [lindex $found 0]
+    eco_log "query: register $reg is $name ([[[[ord::get_db_block] findInst $name] getMaster] getName])"
+    return $name
+}
+
+# The name of the net on INST/PIN
+proc eco_net_of {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        eco_fail "no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        eco_fail "$inst_name/$pin is on no net"
+    }
+    set name [[$iterm getNet] getName]
+    eco_log "query: $inst_name/$pin is on net $name"
+    return $name
+}
+
+# The loads of a net as a sorted list of {INST PIN MASTER} (input pins of instances; ports are left out)
+proc eco_loads {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+        eco_fail "no net $net_name"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            lappend loads [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName]]
+        }
+    }
+    return [lsort -index 0 [lsort -index 1 $loads]]
+}
+
+# The loads of a net whose cell's master matches PATTERN (glob) and whose pin is not a scan input
+proc eco_logic_loads {net_name {pattern *}} {
+    set loads {}
+    foreach load [eco_loads $net_name] {
+        lassign $load inst pin master
+        if {$pin in {SI SE} || ![string match $pattern $master]} {
+            continue
+        }
+        lappend loads $load
+    }
+    return $loads
+}
+
+# The distance in um between the centres of two instances' boxes
+proc eco_distance {inst_a inst_b} {
+    set block [ord::get_db_block]
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set centres {}
+    foreach name [list $inst_a $inst_b] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            eco_fail "no instance $name"
+        }
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lassign $centres xa ya xb yb
+    return [expr {(abs($xa - $xb) + abs($ya - $yb)) / $units}]
+}
+
 # Check the touched nets once the patch has run
 # A net may be left without loads (the old output of a replaced gate), never with loads and no driver or
 # with two drivers. A clock net is never touched: its wires would be routed again, which moves arrivals.
