@@ -115,6 +115,12 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
+# Cut long wires
+# Hold repair on placement estimates groups loads by delay, not by place: a hold buffer beside two query slots
+# also took the third slot's register 106 um away, and that net's 200 ps slew at SS made the port's timing
+# view differ from the sign-off by more than 2% of the period. Wires longer than the limit get buffers.
+repair_design -max_wire_length $max_wire_length
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -38,3 +38,6 @@ set route_setup_limit 15
 set route_time_limit 4200
 set route_end_iteration 64
 set route_repair_time_limit 1200
+
+# Longest unbuffered wire that the clock tree stage leaves after its hold repair, in um
+set max_wire_length 60
