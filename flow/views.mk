@@ -70,3 +70,11 @@ $(VIEWS_DIR)/bse_%.lib: $(VIEW_DB) $(FINAL_SPEF) $(VIEW_SCRIPTS) $(SIGNOFF_CONFI
 	    VIEW_SDC=$(VIEWS_SDC) VIEW_LIB=$@ $(PNR_TIMEOUT) $(PNR) flow/views.tcl > $(VIEWS_DIR)/bse_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/bse_$*.log; exit 1; }
 	grep '^views:' $(VIEWS_DIR)/bse_$*.log
+
+# The abstract against a reference abstract (REF_LEF), such as the one that release 1.3's commit builds:
+# outline, pins (names, directions, layers, positions) and blockages must be equal
+REF_LEF =
+.PHONY: compare-abstract
+compare-abstract: $(FINAL_LEF)
+	@test -n "$(REF_LEF)" || { echo "compare-abstract: name the reference, as in make compare-abstract REF_LEF=FILE"; exit 1; }
+	python3 scripts/compare_abstract.py --ref $(REF_LEF) --new $(FINAL_LEF)
