@@ -277,3 +277,49 @@ were taken into the plan. The ECO is ``eco/cutoff16``; its runs are
      - ``rtl/``, ``model/``, ``tb/`` and ``tests/cases`` keep release 1.2's content; the changes are one patch, ``eco/cutoff16.patch``, that ``make eco-src`` applies to a copy in ``build/eco_src/cutoff16``. The ECO configurations read the copy's design file and its synthesis (``make eco-synth``); ``make check-base`` holds the rebuilt base to release 1.2's MD5s; CI builds the copy and runs design, bench, coverage and mutants on it.
      - ``make release`` from a fresh clone (release-1.3): base MD5s, frozen, equiv and rtl against the copy
      - passes in signoff-11 and signoff-12: base MD5s equal to release 1.2's, frozen 8 of 8, equiv and rtl 10,010 of 10,010 registers against the copy; and in the release run release-1.3 from a fresh clone of c81a826 (the same, lock passing); CI runs design, bench, coverage and mutants on the copy
+
+Review of the plan for release 2.0
+----------------------------------
+
+The plan for release 2.0 (a full-layer revision that carries release 1.3's
+function, on a new base for both levels) was reviewed before the work began, against the
+requirements, the landed Makefile, ECO folder, sign-off configurations, CI
+and the bench lock. Its four serious findings were taken into the plan.
+The runs are ``runs/fold-2.0.rst``, ``runs/base-2.rst``,
+``runs/signoff-13.rst``, ``runs/signoff-14.rst``,
+``runs/eco-rehearsal-2.rst`` and ``runs/release-2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - FR-1
+     - Once the fold is in, ``make ci`` and ``make release`` apply the source patch to a copy (every hunk already applied, so ``patch`` exits 1), find ``cutoff_band`` already listed, and would read the new base as release 1.2's.
+     - serious
+     - The fold commit (e622285) takes the copy, the new case on the old RTL, the ECO configurations' checks and the base-MD5 check out of ``make ci`` and ``make release``. The ECO ``cutoff16`` stays in ``eco/`` as release 1.3's record; every make target of it first holds ``ECO_BASE_DIR``'s final DEF and netlist to release 1.2's MD5s and refuses any other base; commit c81a826 builds release 1.3.
+     - CI of the fold commit; ``make eco``, ``eco-src`` and ``eco-signoff-ci`` with ``ECO=eco/cutoff16.tcl`` on the new base; ``make release`` of release 2.0
+     - passes: CI of e622285 in 9 min 35 s; the three targets refused on base-2 (exit 2, ``runs/fold-2.0.rst``); release-2.0
+   * - FR-2
+     - The bench lock is one folder beside the project, not tied to a commit: with release 1.3's patched bench locked, a rebuild of 5f6ed78 or c81a826 fails the lock check on ``tb/bse_tb.sv``, ``tb/bse_tb_model.sv`` and the new case files, though every file of that release is unchanged.
+     - serious
+     - The README says which commit builds each release and that releases 1.1 to 1.3 were judged against the bench lock of their time (release 1.0's bench), so that a rebuild of one of them judged against release 2.0's lock fails the lock check alone.
+     - ``signoff lock`` before and after the fold
+     - passes: 7 of 40 locked files changed on 12ee8d0, 0 of 40 after the fold (``runs/fold-2.0.rst``); README, sections "State" and "Release 2.0"
+   * - FR-3
+     - The rehearsal patches named cells and nets by synthesis number (``_71057_``, ``_41846_``, ``_12798_``); the new synthesis renumbers them and the stage, which checks structure alone, would accept a patch that feeds an unrelated pin. On base-2, ``_71057_`` is an INVx1, ``_71059_`` does not exist and ``_12798_`` feeds ``u_thresh.skid_data[0]``'s logic.
+     - serious
+     - ``flow/eco_patch.tcl`` gains queries (``eco_register``, ``eco_net_of``, ``eco_loads``, ``eco_logic_loads``, ``eco_distance``) that fail unless they find what they ask for; R-A and R-B find their targets by RTL register name and pin; their group is chosen again by the SR-3 bar on the new placement (group 027); each rehearsal passes only with the stage, the ECO configuration of both levels with ``--only frozen,equiv,lvs,drc,timing`` and ``make eco-checks``.
+     - ``runs/eco-rehearsal-2.rst``
+     - see that record
+   * - FR-4
+     - A lock failure cannot be made pending, so a landing between the lock change and the fold fails ``signoff lock`` in CI.
+     - serious
+     - The fold, with FR-1's changes, is the first commit after the lock change and holds nothing else; the flow changes follow it.
+     - CI of the fold commit
+     - passes: e622285, lock passing in all four sign-off runs of CI

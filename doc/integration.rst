@@ -140,8 +140,8 @@ where they are not restated here):
      - 1.16% (7.28 mV) / 1.47% (9.28 mV)
      - 1.20% (7.57 mV) / 1.53% (9.66 mV)
    * - Power at SS on the workload
-     - 72.0 mW (3 mW per SRAM)
-     - 74.9 mW (3.125 mW per SRAM)
+     - 72.0 mW (51.2 mW in the eight SRAMs, each at its Liberty power plus the specification's 3 mW; 3.5 mW in the clock)
+     - 74.9 mW (53.2 mW in the eight SRAMs, each at its Liberty power plus 3.125 mW; 3.6 mW in the clock)
 
 Hold inside the block keeps +11.4 ps at FF in both levels, above the 6 ps
 kept for flat timing at the top.
@@ -754,7 +754,9 @@ with the block. A top that feeds the straps more sparsely, or at other
 points, will see more drop inside the block than stated below.
 
 The specification allows a static drop of 2% on each rail, at SS with 3 mW
-per SRAM. The drops of the levels of a hierarchy add, so the 2% (12.6 mV of
+per SRAM. The sign-off's IR check draws the current of its power figure: the
+workload's power of every cell, with each SRAM at its own Liberty power plus
+the specification's 3 mW (3.125 mW in level ``bse_1250``). The drops of the levels of a hierarchy add, so the 2% (12.6 mV of
 0.63 V) is shared between the block and your top. The drop from your bumps to
 the points above must fit in what the block leaves. Signoff-7's IR check,
 with ideal supplies at the feed points and the power of the testbench's
@@ -1221,8 +1223,8 @@ Figures of the grade
      - 1.20% (7.55 mV) / 1.53% (9.62 mV)
      - 1.14% (7.21 mV) / 1.47% (9.28 mV)
    * - Power at SS on the workload
-     - 74.5 mW (3.125 mW per SRAM)
-     - 71.7 mW (3 mW per SRAM)
+     - 74.5 mW (53.2 mW in the eight SRAMs, each at its Liberty power plus 3.125 mW)
+     - 71.7 mW (51.1 mW in the eight SRAMs, each at its Liberty power plus the specification's 3 mW)
    * - M7 overflow, both global routes
      - 0 and 0
      - 0 and 0

@@ -646,6 +646,23 @@ The query SRAMs block M1 to M4, so the key pins in front of them escape on
 M6. The 512 key wires take about 17.5% of the M6 tracks over the 187 um of the
 query SRAM column (64 nm pitch, hand count).
 
+Ring domain
+~~~~~~~~~~~
+
+The ring domain's logic sits at the south edge, by the ring and scan pins.
+From release 2.0 the floorplan holds it there with an inclusive region
+(``flow/ring_region.tcl``): every register and clock gate that ``ring_clk``
+reaches through the clock network (106 cells, 38.3 um2, found by walking the
+clock net from its port) is kept in a box 20 um wide on the core's bottom
+rows, centred on the ring pins' stretch, at 25% of the box's area
+(54.918 to 74.898 um by 2.160 to 9.990 um). Other cells may stand in the
+box. Without the region the placer drew the ring's registers 80 to 150 um up
+the die towards their loads, and ``scan_en``, which enters at the south edge
+and must reach the ring's scan flops and clock gates within the core port
+budget, missed setup by 30 ps at SS at the first global route of the
+release-2.0 netlist. The ring's crossings into the core are bounded by one
+core period, which a path across the die meets with room.
+
 M7 reservation
 ~~~~~~~~~~~~~~
 
@@ -666,7 +683,9 @@ and M9 (vertical). M9 carries the block's supply pins. Via stacks connect the
 mesh to the rails, and M5 straps over each SRAM reach its M4 supply pins.
 Further straps on M5 to M7 are added only where the drop needs them, and they
 keep off the reserved M7 tracks. The limit is a static drop of 2% per rail
-(12.6 mV at 0.63 V) at the SS corner, with 3 mW per SRAM macro. A
+(12.6 mV at 0.63 V) at the SS corner, with 3 mW per SRAM macro (the
+specification's figure, which the sign-off adds to each SRAM's own Liberty
+power; its IR check draws the current of that total power). A
 hand estimate gives below 1 mV on the rails at a 10 um M9 strap pitch. It
 is replaced by the figure of the sign-off IR check when that has run.
 
@@ -893,12 +912,47 @@ front-end layer or on V7 to M9 fails. Touched paths keep at least 50 ps of
 setup at SS at 800 ps and 30 ps of hold at FF, and one spare group serves a
 patch unless timing needs a second.
 
+A patch finds its targets by query, from the RTL's names of registers and
+wrapper instances and from the pins and nets that join them
+(``eco_register``, ``eco_net_of``, ``eco_loads``, ``eco_logic_loads``,
+``eco_distance`` in ``eco/README.rst``), never from the numbers that
+synthesis gives to other cells and nets: a new synthesis renumbers those,
+and an old number would name another cell. The rehearsals R-A and R-B are
+written so from release 2.0 on, and their spare group is chosen again on
+each new placement by the bar above (``runs/eco-rehearsal-2.rst``).
+
 Release 1.3 is such an ECO, ``eco/cutoff16``: the weight cutoff of section
-"Weights" moves from 5632 to 4096. Each exponent unit's new zero flag is
+"Weights" moves from 5632 to 4096. Its patch names cells by synthesis
+number and applies to release 1.2's base alone, which commit c81a826
+builds; every make target of it refuses another base. Release 2.0 carries
+the same function in ``rtl/``. Each exponent unit's new zero flag is
 ``base_zero | base_shift[4]`` into ``final_zero``, a NAND2 of the two
 registers' QN nets, all four built from spare group 034. Its runs are in
 ``runs/eco-cutoff16-1.rst`` and ``runs/release-1.3.rst``.
 
+
+Routing and repair stages
+-------------------------
+
+The stages after routing (``shift-hold``, ``hold-fast``, ``final``) hand
+each extraction to the timer at once (``extract_parasitics -for_timing``);
+the final stage writes the hand-off SPEF from a full extraction and reads it
+back before its closing report. Up to release 1.3 the first report of each
+of those stages read the design with no wires (the tool's message
+LPN-0014), hold -15.7 ps at FF in base-1. The ``hold-fast`` stage loads the
+fast corner alone, as the sign-off reads hold, and therefore cannot see
+setup at SS: it mends only the ends that miss the hold margin
+(``-hold_missed_only``), and the stages with both corners loaded pad the
+ends that meet hold narrowly. Each port keeps its own buffer: the net
+between a port and its buffer is held from placement on, so that setup
+repair cannot take the buffer out. After its hold repair the clock tree
+stage buffers every wire longer than 60 um (``repair_design
+-max_wire_length``), since hold repair on placement estimates groups loads
+by delay and can leave one buffer driving loads 100 um apart.
+
+The GDS holds only layers of the kit's layer map: placement blockages and
+regions are not streamed, and ``scripts/check_gds_layers.py`` lists the
+layers of each GDS that the flow writes and fails on any outside the map.
 
 Budgets
 -------

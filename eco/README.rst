@@ -14,11 +14,12 @@ that change function" below.
      - What it does
    * - R-A
      - ``ra_thresh_nand.tcl``
-     - rehearsal: re-implements one NAND2 of the threshold unit in a spare; no change of function
+     - rehearsal: re-implements the NAND2 that loads ``u_thresh.product[20]``'s QN in a spare of group 027;
+       no change of function
    * - R-B
      - ``rb_thresh_clone.tcl``
-     - rehearsal: clones one clock-gated register of the threshold unit into a spare flop with a hold mux;
-       no change of function
+     - rehearsal: clones the clock-gated register ``u_thresh.product[17]`` into the spare flop of group 027
+       with a hold mux; no change of function
    * - cutoff16 (release 1.3)
      - ``cutoff16.tcl``, ``cutoff16.patch``, ``cutoff16.json``, ``cutoff16_1250.json``
      - weight 0 from 16 binades below the row maximum (distance 4,096 and more), where release 1.2 gives
@@ -62,6 +63,28 @@ The stage sources the patch after it has read the base, so a patch holds only th
    * - ``eco_disconnect INST PIN``
      - Leaves ``INST/PIN`` open.
 
+A patch finds its targets with these queries, which read the base and fail unless they find exactly what
+they ask for. Targets are named by the RTL's register and wrapper instance names and reached through pins and
+nets; a name that synthesis numbered (``_70764_``) is never written into a patch, since a new synthesis gives
+that number to another cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Query
+     - Returns
+   * - ``eco_register REG``
+     - the instance of the RTL register ``REG`` (``u_thresh.product[17]``); synthesis adds a suffix such as
+       ``$_DFFE_PP_``, and the layout escapes the brackets
+   * - ``eco_net_of INST PIN``
+     - the net on ``INST/PIN``
+   * - ``eco_loads NET``
+     - the input pins on ``NET`` as ``{INST PIN MASTER}``, sorted
+   * - ``eco_logic_loads NET ?PATTERN?``
+     - the loads whose master matches ``PATTERN`` (a glob), scan inputs left out
+   * - ``eco_distance INST_A INST_B``
+     - the Manhattan distance in um between the two instances' centres
+
 A pin of a spare can only be moved once ``eco_use`` has declared that spare. Supply pins and supply nets are
 refused. Each edit prints one ``eco:`` line in the log.
 
@@ -73,15 +96,17 @@ about it. A clock net is never touched, because its wires would be routed again.
 Example
 ~~~~~~~
 
-This patch moves NAND2 ``u_x`` into a spare of group 12. The spare takes the gate's two inputs and its one
-load, and the gate's old output net is left with its driver alone::
+This patch moves the NAND2 that loads the QN of register ``u_x.r[3]`` into a spare of group 12. The spare
+takes the gate's two inputs and its loads, and the gate's old output net is left with its driver alone::
 
+    set gate [lindex [eco_logic_loads [eco_net_of [eco_register u_x.r\[3\]] QN] NAND2*] 0 0]
+    set loads [eco_loads [eco_net_of $gate Y]]
     eco_use spare_g012_nand2_0
     eco_net eco_u_x_y
-    eco_connect spare_g012_nand2_0 A u_x_a
-    eco_connect spare_g012_nand2_0 B u_x_b
+    eco_connect spare_g012_nand2_0 A [eco_net_of $gate A]
+    eco_connect spare_g012_nand2_0 B [eco_net_of $gate B]
     eco_connect spare_g012_nand2_0 Y eco_u_x_y
-    eco_connect u_load D eco_u_x_y
+    foreach load $loads { eco_connect [lindex $load 0] [lindex $load 1] eco_u_x_y }
 
 Steps
 ~~~~~

@@ -2,35 +2,35 @@ name,figure,value
 bse,bench_cycles_per_estimate,16
 bse,bench_row_latency_cycles,7327
 bse,bench_row_period_cycles,16384
-bse,cell_area_um2,7631.38
+bse,cell_area_um2,7758.82
 bse,core_area_um2,38804.7
 bse,die_area_um2,40574.9
 bse,excepted_endpoints,30455
 bse,exceptions,14
-bse,hold_slack_ns,0.011405
+bse,hold_slack_ns,0.010438
 bse,max_delays_ns,0.833
 bse,period_ns,0.833
-bse,power_mw,71.978
-bse,setup_slack_ns,0.04327
-bse,synth_cells,39223
+bse,power_mw,72.2119
+bse,setup_slack_ns,0.055708
+bse,synth_cells,39082
 bse,timed_endpoints,63662
-bse,wire_length_um,425415
+bse,wire_length_um,437788
 bse_1250,bench_cycles_per_estimate,16
 bse_1250,bench_row_latency_cycles,7327
 bse_1250,bench_row_period_cycles,16384
-bse_1250,cell_area_um2,7631.38
+bse_1250,cell_area_um2,7758.82
 bse_1250,core_area_um2,38804.7
 bse_1250,die_area_um2,40574.9
 bse_1250,excepted_endpoints,30455
 bse_1250,exceptions,14
-bse_1250,hold_slack_ns,0.011405
+bse_1250,hold_slack_ns,0.010438
 bse_1250,max_delays_ns,0.8
 bse_1250,period_ns,0.8
-bse_1250,power_mw,74.8925
-bse_1250,setup_slack_ns,0.019885
-bse_1250,synth_cells,39223
+bse_1250,power_mw,75.132
+bse_1250,setup_slack_ns,0.022708
+bse_1250,synth_cells,39082
 bse_1250,timed_endpoints,63662
-bse_1250,wire_length_um,425415
+bse_1250,wire_length_um,437788
 bse_1250_cutoff16,bench_cycles_per_estimate,16
 bse_1250_cutoff16,bench_row_latency_cycles,7327
 bse_1250_cutoff16,bench_row_period_cycles,16384
