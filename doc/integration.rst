@@ -2,8 +2,8 @@ Morehead-BSE block selector: integration
 ========================================
 
 The block selector ``bse`` is one flat, hardened ASAP7 block of 159.192 um by
-254.880 um, an outline frozen with the RTL. It holds 49,946 placed cells
-(signoff-7) and eight SRAM macros. It runs on the core clock ``clk``
+254.880 um, an outline frozen with the RTL. It holds 52,042 placed standard
+cells (release 2.0, signoff-14) and eight SRAM macros. It runs on the core clock ``clk``
 (833 ps) and on the settings ring clock ``ring_clk`` (10 ns, asynchronous
 to ``clk``). The chip carries sixteen copies, one beside each attention
 engine. The tensor engine abuts the block's west edge, the gather engine
@@ -16,6 +16,72 @@ The block comes in two speed grades from one commit: level ``bse`` at
 833 ps, which the sections below describe, and level ``bse_1250`` at 800 ps
 (1.25 GHz), whose own figures are in section "Speed grade 1.25 GHz (level
 ``bse_1250``)".
+
+Release 2.0: a full-layer revision with release 1.3's function
+--------------------------------------------------------------
+
+Release 2.0 is the block rebuilt on all layers from an RTL that carries
+release 1.3's function (weight 0 from 16 binades below the row maximum;
+specification, section "Weights"). One layout serves both levels, as in
+releases 1.2 and 1.3. What changes for you:
+
+* Masks: a full mask set. Every layer is new, the front end included; no
+  mask of release 1.2 or 1.3 can be reused.
+* Files: take release 2.0's GDS, netlist, SPEF, abstract and timing views
+  (``make view-files`` writes those of ``bse`` into ``build/views``, with
+  ``GRADE=1250`` those of ``bse_1250`` into ``build/1250/views``). They were
+  checked against signoff-14 (``bse``) and signoff-13 (``bse_1250``): 38 of
+  38 within 2% of the period, abstract 9 of 9.
+* The same function as release 1.3: index beats, formats, handshakes and
+  the selection are release 1.3's. A top that simulated release 1.3 sees
+  the same index stream from release 2.0.
+* Unchanged: pins, pin layers, edges and positions, the outline, the M7
+  reservation, the supply straps and bump pattern, the port budgets and the
+  latency bounds. The abstract equals release 1.3's in outline, all 743
+  pins (names, directions, layers, positions) and all 1,167 blockage
+  rectangles (``make compare-abstract`` against the abstract of commit
+  c81a826; the files are byte-identical).
+* The GDS holds only layers of the kit's layer map (44 layers); release
+  1.2's and 1.3's GDS also carried layer 31/0, the placement blockages,
+  which a top's stream can drop.
+* Inside the block, the ring domain now sits at the south edge by the ring
+  and scan pins. The clock arrives about 9 ps later at the registers (mean
+  246.7 ps at SS, against 237.8 ps in release 1.3 at 800 ps); the port
+  budgets count from the mean arrival, so the views carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``bse``, 833 ps (signoff-14)
+     - ``bse_1250``, 800 ps (signoff-13)
+   * - Worst setup, functional, SS / TT / FF
+     - +55.7 / +164.0 / +225.0 ps
+     - +22.7 / +148.0 / +209.0 ps
+   * - Worst hold, both modes, SS / TT / FF
+     - +30.3 / +21.9 / +10.4 ps
+     - +30.3 / +21.9 / +10.4 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +119.8 / +228.3 / +284.3 ps
+     - +99.8 / +208.3 / +264.3 ps
+   * - Mean register arrival of ``clk``, SS / TT / FF
+     - 246.7 / 177.9 / 139.4 ps
+     - the same layout
+   * - Placed standard cells
+     - 52,042, 1,209 of them spares
+     - the same layout
+   * - Static IR drop, VDD / VSS
+     - 1.15% (7.22 mV) / 1.47% (9.29 mV)
+     - 1.19% (7.52 mV) / 1.53% (9.66 mV)
+   * - Power at SS on the workload
+     - 72.2 mW (51.1 mW in the eight SRAMs, each at its Liberty power plus the specification's 3 mW; 3.3 mW in the clock)
+     - 75.1 mW (53.2 mW in the eight SRAMs, each at its Liberty power plus 3.125 mW; 3.5 mW in the clock)
+
+Hold inside the block keeps +10.4 ps at FF in both levels, above the 6 ps
+kept for flat timing at the top. The IR check draws the current of the
+power figure above, with ideal supplies at the bump points of section
+"Supply and power grid".
 
 Release 1.3: weights cut off at 16 binades, in metal only
 ---------------------------------------------------------

@@ -63,19 +63,31 @@ release-1.3     c81a826   release sign-off  +43.9 ps    0        +11.4 ps       
 (bse ECO)                 SIGNOFF PASS
 release-1.3     c81a826   release sign-off  +20.1 ps    0        +11.4 ps         0         0      7,631
 (bse_1250 ECO)            SIGNOFF PASS
+base-2          dd7f0bb   final (flow)      +22.0 ps    0        +10.6 ps         0         0      7,758.8
+(release 2.0)             timing
+signoff-13      f4f6633   whole sign-off    +22.7 ps    0        +10.4 ps         0         0      7,759
+(bse_1250)                SIGNOFF PASS
+signoff-14      f4f6633   whole sign-off    +55.7 ps    0        +10.4 ps         0         0      7,759
+(bse)                     SIGNOFF PASS
+R-A (2.0)       f4f6633   frozen, equiv,    +22.7 ps    0        +10.4 ps         0         0      7,759
+                          lvs, drc, timing
+R-B (2.0)       f4f6633   frozen, equiv,    +22.7 ps    0        +10.4 ps         0         0      7,759
+                          lvs, drc, timing
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
 (``make route-picture``); ``layout-1250.png`` is that of signoff-8 and ``layout-1.2.png`` that of the release-1.2 base (base-1,
-signoff-9, signoff-10). ``signoff.csv`` holds the figures that signoff-10 recorded for level ``bse`` and signoff-9 for level
-``bse_1250`` (``--record``), and those that signoff-12 and signoff-11 recorded for the ECO configurations ``bse_cutoff16`` and
-``bse_1250_cutoff16``.
+signoff-9, signoff-10). ``signoff.csv`` holds the figures that signoff-14 recorded for level ``bse`` and signoff-13 for level
+``bse_1250`` on the release-2.0 base (``--record``; up to release 1.3 those rows held signoff-10's and signoff-9's), and those that
+signoff-12 and signoff-11 recorded for the ECO configurations ``bse_cutoff16`` and ``bse_1250_cutoff16``. ``layout-2.0.png`` is the
+final DEF of the release-2.0 base (base-2, signoff-13, signoff-14).
 
 Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, ``mutants-1.rst``, ``place-2.rst``, ``signoff-5.rst``
 (with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``, ``base-1.rst``,
 ``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``, ``release-1.2.rst``, ``eco-cutoff16-1.rst``,
-``signoff-11.rst``, ``signoff-12.rst``, ``release-1.3.rst``.
+``signoff-11.rst``, ``signoff-12.rst``, ``release-1.3.rst``, ``fold-2.0.rst``, ``base-2.rst``, ``signoff-13.rst``,
+``signoff-14.rst``, ``eco-rehearsal-2.rst``, ``release-2.0.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
 (800 ps); up to release-1.1 that level had a layout of its own in ``build/1250``. From base-1 on, both levels are signed off on
@@ -84,3 +96,5 @@ base, judged by the frozen, equivalence, LVS, DRC and timing groups. From eco-cu
 cutoff16 made in metal only on that base (``build/eco/cutoff16``), signed off as each level with the level's ECO configuration;
 their figures stand in ``signoff.csv`` under ``bse_cutoff16`` and ``bse_1250_cutoff16``. The overflow column of eco-cutoff16-1 is
 the stage's global route of the touched nets, and its WNS and hold the stage's flow timing at SS and FF.
+From base-2 on, the rows are release 2.0: the base built from the folded RTL (release 1.3's function in the source), signed off as
+each level; the rows R-A and R-B (2.0) are the rehearsal patches of eco-rehearsal-2 on that base, at level ``bse_1250``.
