@@ -316,7 +316,7 @@ The runs are ``runs/fold-2.0.rst``, ``runs/base-2.rst``,
      - serious
      - ``flow/eco_patch.tcl`` gains queries (``eco_register``, ``eco_net_of``, ``eco_loads``, ``eco_logic_loads``, ``eco_distance``) that fail unless they find what they ask for; R-A and R-B find their targets by RTL register name and pin; their group is chosen again by the SR-3 bar on the new placement (group 027); each rehearsal passes only with the stage, the ECO configuration of both levels with ``--only frozen,equiv,lvs,drc,timing`` and ``make eco-checks``.
      - ``runs/eco-rehearsal-2.rst``
-     - see that record
+     - passes: R-A and R-B with group 027 (touched paths +66.3 ps setup at SS at 800 ps and +37.1 ps hold at FF at the least), 0 untouched nets changed, four ECO sign-off runs of 12 of 12 checks (equiv against the new synthesis), ``make eco-checks`` passing; the old names pointed at other cells on base-2
    * - FR-4
      - A lock failure cannot be made pending, so a landing between the lock change and the fold fails ``signoff lock`` in CI.
      - serious
