@@ -1,23 +1,43 @@
 # bse build
 
-# Level: empty GRADE for level bse at 1.2 GHz, GRADE=1250 for level bse_1250 at 1.25 GHz. Both levels sign off
-# one layout, the base, built into build/; each level's sign-off runs, views and own checks go to a folder of
-# its own (build/ for bse, build/1250/ for bse_1250).
+# Level: empty GRADE for level bse at 1.2 GHz, GRADE=1250 for level bse_1250 at 1.25 GHz, GRADE=u60 for level
+# bse_u60 at 1.2 GHz on the derivative outline. Levels bse and bse_1250 sign off one layout, the base, built into
+# build/pnr; level bse_u60 signs off the derivative, laid out into build/u60/pnr from the base's synthesis
+# netlist. Each level's sign-off runs, views and own checks go to a folder of its own (build/ for bse,
+# build/1250/ for bse_1250, build/u60/ for bse_u60).
 GRADE =
 LEVEL = bse$(if $(GRADE),_$(GRADE))
 BUILD = build$(if $(GRADE),/$(GRADE))
-DESIGN_FILE = $(if $(GRADE),design_$(GRADE).json,design.json)
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+DESIGN_FILE := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' $(SIGNOFF_CONFIG))
 
 # The base is synthesized, placed and routed against the faster grade's constraints, whose core period and
-# port budgets are the tighter ones; its stamps hold these variables. The level's own variables time its
-# views and its view checks.
+# port budgets are the tighter ones; its stamps hold these variables. The derivative is placed and routed
+# against its own level's constraints, from the same synthesis netlist. Each layout has its own folder, flow
+# variables and settings file, and its stamps hold all three. The level's own variables time its views and
+# its view checks.
 BASE_BUILD = build
 BASE_CONFIG = signoff/bse_1250.toml
-FLOW_VARS := $(shell python3 tools/grade.py vars $(BASE_CONFIG))
+LAYOUT = $(if $(filter u60,$(GRADE)),u60,base)
+LAYOUT_CONFIG_base = $(BASE_CONFIG)
+LAYOUT_CONFIG_u60 = signoff/bse_u60.toml
+LAYOUT_DIR_base = $(BASE_BUILD)/pnr
+LAYOUT_DIR_u60 = $(BASE_BUILD)/u60/pnr
+LAYOUT_SETTINGS_base = flow/settings.tcl
+LAYOUT_SETTINGS_u60 = flow/settings_u60.tcl
+LAYOUT_CONFIG = $(LAYOUT_CONFIG_$(LAYOUT))
+export LAYOUT_SETTINGS = $(LAYOUT_SETTINGS_$(LAYOUT))
+SYNTH_VARS := $(shell python3 tools/grade.py vars $(BASE_CONFIG))
+FLOW_VARS := $(shell python3 tools/grade.py vars $(LAYOUT_CONFIG))
 LEVEL_VARS := $(shell python3 tools/grade.py vars $(SIGNOFF_CONFIG))
-ifeq ($(FLOW_VARS),)
+ifeq ($(DESIGN_FILE),)
+$(error no design file in $(SIGNOFF_CONFIG))
+endif
+ifeq ($(SYNTH_VARS),)
 $(error no constraint variables in $(BASE_CONFIG))
+endif
+ifeq ($(FLOW_VARS),)
+$(error no constraint variables in $(LAYOUT_CONFIG))
 endif
 ifeq ($(LEVEL_VARS),)
 $(error no constraint variables in $(SIGNOFF_CONFIG))
@@ -27,7 +47,7 @@ LEVEL_PERIOD_PS = $(patsubst BSE_PERIOD_PS=%,%,$(filter BSE_PERIOD_PS=%,$(LEVEL_
 
 SYNTH_DIR = $(BASE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bse.v
-PNR_DIR = $(BASE_BUILD)/pnr
+PNR_DIR = $(LAYOUT_DIR_$(LAYOUT))
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 MODEL_FILES = $(wildcard tb/models/*.v)
@@ -105,8 +125,12 @@ bench:
 # Synthesize
 synth: $(SYNTH_NETLIST)
 
+# Every layout starts from this netlist, so synthesis always takes the base's constraint variables.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+
+$(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST): FLOW_VARS = $(SYNTH_VARS)
+$(foreach assignment,$(SYNTH_VARS),$(eval $(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST): export $(assignment)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -137,16 +161,37 @@ check-grades:
 	done
 
 # Everything that CI runs: level bse in full up to the placed base, its spares held to the plan in the placed
-# layout, and for level bse_1250 its design file, lock, bench, coverage and mutants, and the placed base held
-# to its constraints
+# layout, for level bse_1250 its design file, lock, bench, coverage and mutants, and the placed base held to its
+# constraints, and for level bse_u60 the derivative placed from the same synthesis netlist, proved equal to the
+# RTL and held to its floorplan, spares and constraints. Each layout's floorplan check must fail on the other's
+# settings.
+U60_DIR = $(LAYOUT_DIR_u60)
 ci: check-tools check-grades signoff-ci bench place equiv early check-floorplan latency-32
 	$(MAKE) check-spares FINAL_DEF=$(PLACED_DEF) FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) GRADE=1250 signoff-ci early
+	$(MAKE) GRADE=u60 place equiv check-floorplan early
+	$(MAKE) GRADE=u60 check-spares FINAL_DEF=$(U60_DIR)/bse_place.def FINAL_NETLIST=$(U60_DIR)/bse_place.v
+	$(MAKE) check-floorplan-swapped
+
+# Each layout's floorplan check run on the other layout's settings: both must fail on the outline
+.PHONY: check-floorplan-swapped
+check-floorplan-swapped:
+	for pair in base:u60 u60:base; do \
+	    layout=$${pair%%:*}; other=$${pair#*:}; \
+	    case $$layout in base) dir=$(LAYOUT_DIR_base);; u60) dir=$(LAYOUT_DIR_u60);; esac; \
+	    case $$other in base) settings=$(LAYOUT_SETTINGS_base);; u60) settings=$(LAYOUT_SETTINGS_u60);; esac; \
+	    python3 scripts/check_floorplan.py --def $$dir/2_place.def --floorplan $$dir/1_floorplan.def \
+	        --reserved $$dir/m7_reserved_tracks.txt --settings $$settings --platform $(PLATFORM_DIR) \
+	        > $$dir/check_floorplan_swapped.log 2>&1 && { echo "$$layout on $$settings: passed, expected a failure"; exit 1; }; \
+	    grep -q '^check outline: FAIL' $$dir/check_floorplan_swapped.log \
+	        || { tail -n 5 $$dir/check_floorplan_swapped.log; echo "$$layout on $$settings: no outline failure"; exit 1; }; \
+	    echo "$$layout layout on $$settings: fails as expected"; grep ': FAIL' $$dir/check_floorplan_swapped.log; \
+	done
 
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-floorplan check-reserved-tracks check-spares check-gds-layers
+	$(MAKE) check-floorplan check-reserved-tracks check-spares check-gds-layers check-supply-points
 	$(MAKE) m7-overflow
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
@@ -192,16 +237,29 @@ fold-check:
 	else echo "fold-check: FAIL: $(FOLD_TREES) differ from release 1.3's patched copy"; fi; \
 	exit $$status
 
-# Release 2.0: the base built from rtl/, which carries release 1.3's function, and both levels signed off on it
-# as releases, one whole sign-off at a time: level bse, then level bse_1250, each with its views and own checks.
-# It fails if any step fails. Release 1.3, an ECO on release 1.2's base, is built by commit c81a826; its ECO's
-# targets refuse any other base (flow/eco.mk).
+# Release 2.1: the base rebuilt and held to release 2.0's final DEF and netlist (flow/base-2.md5), levels bse and
+# bse_1250 signed off on it as releases, then the derivative built and level bse_u60 signed off on it as a
+# release, one whole sign-off at a time, each with its views and own checks. The base's levels are signed off
+# only on a base that equals release 2.0's; the derivative's run does not depend on them. It fails if any step
+# fails. Release 1.3, an ECO on release 1.2's base, is built by commit c81a826; its ECO's targets refuse any
+# other base (flow/eco.mk).
+BASE_MD5 = flow/base-2.md5
 RELEASE_GRADES = 1250
-.PHONY: release
+.PHONY: release check-base
+check-base: final
+	sed 's| build/pnr/| $(LAYOUT_DIR_base)/|' $(BASE_MD5) | md5sum -c \
+	    || { echo "check-base: FAIL: the base differs from release 2.0's ($(BASE_MD5))"; exit 1; }
+	echo "check-base: pass, the base's final DEF and netlist equal release 2.0's"
+
 release:
 	status=0; \
-	$(MAKE) signoff RELEASE=1 || status=1; \
-	for grade in $(RELEASE_GRADES); do \
-	    $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
-	done; \
+	if $(MAKE) check-base; then \
+	    $(MAKE) signoff RELEASE=1 || status=1; \
+	    for grade in $(RELEASE_GRADES); do \
+	        $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
+	    done; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) GRADE=u60 signoff RELEASE=1 || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # bse clock insertion and skew by group
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 set_thread_count $thread_count
 set timing_corners [list $::env(REPORT_CORNER)]

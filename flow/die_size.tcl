@@ -1,6 +1,6 @@
 # bse die size from the netlist
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 set_thread_count $thread_count
 source flow/libraries.tcl
 read_verilog $::env(NETLIST)

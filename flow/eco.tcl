@@ -1,6 +1,6 @@
 # bse metal-only ECO: patch the routed base
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 set_thread_count $thread_count
 source flow/eco_patch.tcl

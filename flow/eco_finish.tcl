@@ -1,6 +1,6 @@
 # bse metal-only ECO: check, extract and time the spliced layout
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 set_thread_count $thread_count
 source $::env(PNR_HOOKS)

@@ -5,7 +5,7 @@
 # touched nets. An incremental route on the routed database can move neighbouring nets and clock trunks,
 # which a metal-only change must keep.
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 set_thread_count $thread_count
 source flow/libraries.tcl

@@ -1,6 +1,6 @@
 # bse fill, extraction, final views and power grid analysis
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 source flow/finish_settings.tcl
 set_thread_count $thread_count

@@ -1,6 +1,6 @@
 # bse floorplan
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 set_thread_count $thread_count
 source flow/libraries.tcl
 

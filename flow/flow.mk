@@ -1,15 +1,15 @@
 # bse physical flow stages
 
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+PNR_ENV = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
     SHIFT_SDC_FILE=$(SHIFT_SDC)
 PNR_HOOKS = tools/pnr_hooks.tcl
 PNR_TIMEOUT = timeout 3600
 PICTURE_WIDTH = 300
 
-FLOORPLAN_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
+FLOORPLAN_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
     flow/spares.tcl flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/ring_region.tcl flow/utilization.tcl
-PLACE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
-GROUTE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/groute.tcl
+PLACE_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
+GROUTE_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/groute.tcl
 
 .PHONY: die-size floorplan place groute picture sram-hold check-floorplan m7-overflow
 
@@ -70,7 +70,7 @@ sram-hold: $(PNR_DIR)/2_place.odb flow/sram_hold.tcl
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: $(PNR_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --floorplan $(PNR_DIR)/1_floorplan.def \
-	    --reserved $(PNR_DIR)/m7_reserved_tracks.txt --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	    --reserved $(PNR_DIR)/m7_reserved_tracks.txt --settings $(LAYOUT_SETTINGS) --platform $(PLATFORM_DIR)
 
 # Overflow per layer of the first global route, and its congestion map
 m7-overflow: $(PNR_DIR)/3_groute.odb
@@ -79,7 +79,7 @@ m7-overflow: $(PNR_DIR)/3_groute.odb
 	    --map $(PNR_DIR)/3_groute_congestion.png
 
 # Clock tree, repair after it, global and detailed routing, fill and the hand-off views
-ROUTE_COMMON = flow/settings.tcl flow/route_settings.tcl flow/corners.tcl flow/reports.tcl $(PNR_HOOKS)
+ROUTE_COMMON = $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/corners.tcl flow/reports.tcl $(PNR_HOOKS)
 CTS_SCRIPTS = $(ROUTE_COMMON) flow/cts.tcl flow/utilization.tcl
 
 .PHONY: cts route-global route shift-hold hold-fast final clock-report check-reserved-tracks hand-off route-picture
@@ -212,3 +212,28 @@ $(PNR_DIR)/7_final.png: $(FINAL_DEF) scripts/layout_picture.py
 	    --width $(PICTURE_WIDTH) --out $@ > $(PNR_DIR)/7_final_picture.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/7_final_picture.log; exit 1; }
 	grep -E '^(synthesis cells|picture|wrote)' $(PNR_DIR)/7_final_picture.log
+
+# Supply grid analysis of the floorplan (SRAMs only) or the placement, fed at the layout's bump points
+GRID_STAGE = 1_floorplan
+GRID_SCRIPTS = $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/finish_settings.tcl flow/corners.tcl flow/bumps.tcl \
+    flow/reports.tcl flow/grid_ir.tcl
+.PHONY: grid-ir
+grid-ir: $(PNR_DIR)/$(GRID_STAGE).odb
+	GRID_DB=$(PNR_DIR)/$(GRID_STAGE).odb GRID_STAGE=$(GRID_STAGE) $(PNR_ENV) $(PNR_TIMEOUT) $(PNR) flow/grid_ir.tcl \
+	    > $(PNR_DIR)/$(GRID_STAGE)_grid_ir.log 2>&1 || { tail -n 30 $(PNR_DIR)/$(GRID_STAGE)_grid_ir.log; exit 1; }
+	grep -E '^grid_ir:|IR drop|Worstcase voltage|Average' $(PNR_DIR)/$(GRID_STAGE)_grid_ir.log
+
+# The sign-off's supply points of each layout, written from the feed points of its final stage; the check
+# fails unless the committed file equals them
+SUPPLY_FILE_base = signoff/bse_supply.toml
+SUPPLY_FILE_u60 = signoff/bse_u60_supply.toml
+SUPPLY_TITLE_base = bse supply points of the base's layout (159.192 x 254.880 um), for levels bse and bse_1250
+SUPPLY_TITLE_u60 = bse supply points of the derivative's layout (142.776 x 228.420 um), for level bse_u60
+SUPPLY_POINTS = python3 scripts/supply_points.py --rail VDD=$(PNR_DIR)/7_final_VDD.vsrc --rail VSS=$(PNR_DIR)/7_final_VSS.vsrc \
+    --title "$(SUPPLY_TITLE_$(LAYOUT))" --out $(SUPPLY_FILE_$(LAYOUT))
+.PHONY: supply-points check-supply-points
+supply-points: $(PNR_DIR)/7_final.odb
+	$(SUPPLY_POINTS)
+
+check-supply-points: $(PNR_DIR)/7_final.odb
+	$(SUPPLY_POINTS) --check

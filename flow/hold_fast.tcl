@@ -6,7 +6,7 @@
 # worst fast-corner hold of +11.0 ps, and sign-off read +5.7 ps on qry_data[74] into a query slot register; a
 # session with the fast corner alone read that path at +4.5 ps, on the safe side of sign-off. This stage loads
 # the fast corner alone, as sign-off does, and repairs hold in both modes with the block's margin.
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source flow/route_settings.tcl
 set timing_corners {FF}
 set_thread_count $thread_count

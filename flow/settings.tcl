@@ -1,4 +1,4 @@
-# bse physical settings
+# bse physical settings of the base
 
 # Threads
 # The flow runs with eight threads, its share of the machine, unless make passes another count.
@@ -68,6 +68,12 @@ set mesh_pitch 10.752
 set m8_pitch 5.400
 set sram_strap_width 0.120
 set sram_strap_pitch 3.072
+
+# Supply bumps
+# Centres of the first VDD and VSS bumps (um); the grid of each rail and its pad stand in
+# flow/finish_settings.tcl.
+set bump_origin_vdd {17.0 15.0}
+set bump_origin_vss {42.0 40.0}
 
 # Placement
 set place_density 0.60

@@ -1,6 +1,6 @@
 # bse hold into the SRAMs at the fast corner
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 set lib_corner FF
 set_thread_count $thread_count
 source flow/libraries.tcl

@@ -4,7 +4,7 @@ VIEWS_DIR = $(BUILD)/views
 VIEWS_SDC = constraints/views.sdc
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS = 4
-VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/corners.tcl $(VIEWS_SDC)
+VIEW_SCRIPTS = flow/views.tcl $(LAYOUT_SETTINGS) flow/corners.tcl $(VIEWS_SDC)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bse_$(corner).lib)
 VIEW_FILES = $(VIEWS_DIR)/bse.gds $(VIEWS_DIR)/bse.lef $(VIEWS_DIR)/bse.v $(VIEWS_DIR)/bse.spef \
     $(VIEWS_DIR)/bse_func.sdc $(VIEWS_DIR)/bse_shift.sdc $(VIEW_LIBS)

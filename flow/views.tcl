@@ -1,6 +1,6 @@
 # bse timing view of one corner
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 set_thread_count $thread_count
 
 # Load the libraries of one corner only

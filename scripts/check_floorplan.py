@@ -175,7 +175,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", required=True)
     parser.add_argument("--reserved", help="reserved M7 tracks written by the flow")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     args = parser.parse_args()

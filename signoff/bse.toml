@@ -1,4 +1,4 @@
-include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml", "signoff/bse_supply.toml"]
 design = "design.json"
 
 [files]

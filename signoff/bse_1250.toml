@@ -1,4 +1,4 @@
-include = ["signoff/bse_1250.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse_1250.limits.toml", "signoff/bse_shared.toml", "signoff/bse_supply.toml"]
 design = "design_1250.json"
 
 [files]

@@ -1,7 +1,7 @@
 # Sign-off of a metal-only ECO on level bse_1250
 # Run with the patch's name: signoff run signoff/bse_1250_eco.toml -D eco=NAME. The ECO keeps the level's
 # limits; the frozen check holds it to the routed base, which make eco only reads.
-include = ["signoff/bse_1250.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse_1250.limits.toml", "signoff/bse_shared.toml", "signoff/bse_supply.toml"]
 design = "design_1250.json"
 name = "bse_1250_eco-$eco"
 

@@ -3,7 +3,7 @@
 # make eco-src and make eco-synth build the patched copy and its synthesis, make eco the patched layout;
 # the base is only read. The ECO keeps the level's limits; its design file names the copy's RTL, bench, model
 # and cases, and the patched layout is proved against the copy's synthesis and RTL.
-include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml", "signoff/bse_supply.toml"]
 design = "eco/cutoff16.json"
 
 [vars]

@@ -1,7 +1,7 @@
 # Sign-off of a metal-only ECO on level bse
 # Run with the patch's name: signoff run signoff/bse_eco.toml -D eco=NAME. The ECO keeps the level's
 # limits; the frozen check holds it to the routed base, which make eco only reads.
-include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse.limits.toml", "signoff/bse_shared.toml", "signoff/bse_supply.toml"]
 design = "design.json"
 name = "bse_eco-$eco"
 

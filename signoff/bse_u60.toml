@@ -1,6 +1,6 @@
 # Level bse_u60: level bse at 1.2 GHz on the derivative outline, laid out from the base's synthesis netlist
 # into a layout folder of its own (build/u60/pnr)
-include = ["signoff/bse_u60.limits.toml", "signoff/bse_shared.toml"]
+include = ["signoff/bse_u60.limits.toml", "signoff/bse_shared.toml", "signoff/bse_u60_supply.toml"]
 design = "design.json"
 
 [files]
