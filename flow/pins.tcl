@@ -73,8 +73,8 @@ spread_pins [concat idx_valid idx_ready [bus idx_data 47 0]] $pin_layer_open eas
 
 # Place the ring and scan pins on the south edge
 # Chain i runs in the i-th pair of strips from the west, so its pins go in that order along the edge. The
-# ring port and scan_en sit in a short stretch between the query and estimate SRAMs, and the scan pins
-# share the rest of the edge in proportion to its length.
+# ring port and scan_en sit in a short stretch between the query and estimate SRAMs, after the pins of the
+# chains that the settings put west of them, so that every outline has the same pin order.
 set scan_left [expr {[box_edge a1 2] + 2.0}]
 set scan_right [expr {[box_edge s1 0] - 2.0}]
 set ring_centre [expr {([box_edge a1 2] + [box_edge e1 0]) / 2}]
@@ -84,8 +84,7 @@ set scan_ports {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set west_share [expr {($ring_left - $scan_left) / ($ring_left - $scan_left + $scan_right - $ring_right)}]
-set west_count [expr {2 * round($west_share * $core_chains)}]
+set west_count [expr {2 * $scan_chains_west_of_ring}]
 spread_pins [lrange $scan_ports 0 [expr {$west_count - 1}]] $pin_layer_vertical south $scan_left $ring_left
 spread_pins {ring_clk ring_rst_n ring_shift ring_update ring_in ring_out scan_ring_in scan_ring_out scan_en} \
     $pin_layer_vertical south $ring_left $ring_right

@@ -96,6 +96,10 @@ set hold_margin 0
 set core_chains 18
 set max_chain_length 600
 
+# Chains whose pins stand west of the ring pins on the south edge; on the base's outline that is the share of
+# the scan pins' stretch west of the ring pins, 24.5 of 94.9 um
+set scan_chains_west_of_ring 5
+
 # Spare cells
 # Group centres stand on a square grid of this pitch (um); a grid point on an SRAM, a halo, a blockage or a
 # tap moves to the nearest free place within the search distance. The bar is the specification's (um, to a
