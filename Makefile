@@ -245,15 +245,15 @@ fold-check:
 # other base (flow/eco.mk).
 BASE_MD5 = flow/base-2.md5
 RELEASE_GRADES = 1250
-.PHONY: release check-base
-check-base: final
+.PHONY: release check-base-2
+check-base-2: final
 	sed 's| build/pnr/| $(LAYOUT_DIR_base)/|' $(BASE_MD5) | md5sum -c \
-	    || { echo "check-base: FAIL: the base differs from release 2.0's ($(BASE_MD5))"; exit 1; }
-	echo "check-base: pass, the base's final DEF and netlist equal release 2.0's"
+	    || { echo "check-base-2: FAIL: the base differs from release 2.0's ($(BASE_MD5))"; exit 1; }
+	echo "check-base-2: pass, the base's final DEF and netlist equal release 2.0's"
 
 release:
 	status=0; \
-	if $(MAKE) check-base; then \
+	if $(MAKE) check-base-2; then \
 	    $(MAKE) signoff RELEASE=1 || status=1; \
 	    for grade in $(RELEASE_GRADES); do \
 	        $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \

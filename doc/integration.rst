@@ -12,10 +12,156 @@ its south edge. This document tells you what you receive, how the block
 connects to your top level, and which figures you can rely on. Port
 behaviour is specified in *Morehead-BSE block selector: interface*.
 
-The block comes in two speed grades from one commit: level ``bse`` at
-833 ps, which the sections below describe, and level ``bse_1250`` at 800 ps
-(1.25 GHz), whose own figures are in section "Speed grade 1.25 GHz (level
-``bse_1250``)".
+The block comes as three levels from one commit: level ``bse`` at 833 ps,
+which the sections below describe, level ``bse_1250`` at 800 ps (1.25 GHz)
+on the same layout, whose own figures are in section "Speed grade 1.25 GHz
+(level ``bse_1250``)", and level ``bse_u60``, the same block at 833 ps on a
+smaller outline, in section "Release 2.1: the derivative outline (level
+``bse_u60``)".
+
+Release 2.1: the derivative outline (level ``bse_u60``)
+--------------------------------------------------------
+
+Level ``bse_u60`` is level ``bse`` laid out again on an outline of
+142.776 um by 228.420 um (32,612.9 um2, 19.6% less than 40,574.9 um2), sized
+for 60% starting utilization. It is a separate hardened block with its own
+GDS, abstract, netlist, parasitics and timing views (``make GRADE=u60
+view-files`` writes them into ``build/u60/views``). Levels ``bse`` and
+``bse_1250`` are unchanged: release 2.1 rebuilds release 2.0's layout byte
+for byte.
+
+What stays the same as level ``bse``:
+
+* function, ports, port behaviour (*Morehead-BSE block selector:
+  interface*), testbench and latency bounds;
+* clocks (``clk`` at 833 ps, ``ring_clk`` at 10 ns), modes, port budgets,
+  drivers and loads, and the constraints files;
+* pin names, edges, layers and order along each edge, and pin shapes;
+* layers (signal M1 to M7, supply M8 and M9) and the M7 reservation: every
+  third M7 track from the die's first track is reserved, left open in the
+  abstract and obstructed nowhere else (744 of 2,231 tracks);
+* the bump rule (50 um grid per rail, VSS offset by half a pitch, 16 um pads
+  on the M9 straps) and the 2% IR limit with 3 mW per SRAM;
+* placement: R0 or MX, as in section "Placing the block".
+
+What differs for you:
+
+* A smaller slot: 142.776 by 228.420 um in place of 159.192 by 254.880 um.
+* Pin positions move along the same edges, since the SRAM columns move with
+  the outline. The table below gives them.
+* The supply bumps stand on another origin, chosen for this outline (table
+  below). Use the derivative's points, not the base's, when you place its
+  bumps: with the base's origin the derivative would keep 8 of its 15 VSS
+  bumps and lose the column over the sorter SRAMs.
+* Its own files: take the GDS, abstract, netlist, SPEF and timing views of
+  level ``bse_u60``. None of level ``bse``'s files fits it.
+
+.. list-table:: Pins of level ``bse_u60`` (final DEF of run u60-1; centres in um from the lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, from the first position to the last
+     - Span along the edge (um)
+   * - west
+     - M6
+     - ``key_data[511]`` to ``key_data[256]``
+     - y = 2.384 to 95.696
+   * - west
+     - M4
+     - ``qry_data[127]`` to ``qry_data[64]``
+     - y = 97.020 to 112.092
+   * - west
+     - M6
+     - ``qry_ready``, ``qry_valid``, ``rst_n``, ``clk``, ``key_ready``, ``key_valid``
+     - y = 112.528, 113.232, 113.872, 114.512, 115.216, 115.856
+   * - west
+     - M4
+     - ``qry_data[63]`` to ``qry_data[0]``
+     - y = 116.316 to 131.388
+   * - west
+     - M6
+     - ``key_data[255]`` to ``key_data[0]``
+     - y = 132.688 to 226.064
+   * - east
+     - M4
+     - ``idx_data[0]`` to ``idx_data[47]``, then ``idx_ready``, ``idx_valid``
+     - y = 87.708 to 138.540, then 139.596 and 140.700
+   * - south
+     - M5
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to ``scan_out[4]``
+     - x = 38.364 to 55.644
+   * - south
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``, ``ring_in``, ``ring_out``, ``scan_ring_in``, ``scan_ring_out``, ``scan_en``
+     - x = 56.940, 57.612, 58.284, 58.956, 59.580, 60.252, 60.924, 61.596, 62.268
+   * - south
+     - M5
+     - ``scan_in[5]``, ``scan_out[5]`` and so on to ``scan_out[17]``
+     - x = 63.756 to 120.780
+
+.. list-table:: Supply bumps of level ``bse_u60``
+   :header-rows: 1
+
+   * - Net
+     - Bump centres (um)
+     - Straps fed (centre x, um)
+     - Feed points
+   * - ``VDD``
+     - x = 8.9, 58.9, 108.9 and y = 39.2, 89.2, 139.2, 189.2 (12 bumps)
+     - 10.448 (x = 8.9), 53.456 and 64.208 (x = 58.9), 107.216 (x = 108.9)
+     - 64, at y = bump centre - 6, - 2, + 2 and + 6
+   * - ``VSS``
+     - x = 33.9, 83.9, 133.9 and y = 14.2, 64.2, 114.2, 164.2, 214.2 (15 bumps)
+     - 26.576 and 37.328 (x = 33.9), 80.336 and 91.088 (x = 83.9), 134.096 (x = 133.9)
+     - 100, at y = bump centre - 6, - 2, + 2 and + 6
+
+The pads of six bump columns fit across the derivative, alternating VDD and
+VSS 25 um apart, and nine rows fit up its height. The sorter SRAMs (x =
+123.896 to 140.616 um) take one rail's column: VSS keeps it, as on the base,
+with five rows, and VDD's east column stands over the channel between the
+estimate and sorter SRAMs, as the base's does. The points are those of
+``signoff/bse_u60_supply.toml``, which the final stage's feed points write.
+
+.. list-table:: Figures of level ``bse_u60`` (signoff-15) against level ``bse`` (signoff-14)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``bse_u60``, 833 ps
+     - ``bse``, 833 ps
+   * - Worst setup, functional, SS / TT / FF
+     - +42.8 / +153.8 / +217.0 ps
+     - +55.7 / +164.0 / +225.0 ps
+   * - Worst hold, both modes, SS / TT / FF
+     - +26.4 / +21.2 / +11.0 ps
+     - +30.3 / +21.9 / +10.4 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +100.9 / +215.1 / +278.5 ps
+     - +119.8 / +228.3 / +284.3 ps
+   * - Mean register arrival of ``clk``, SS / TT / FF
+     - 250.3 / 182.0 / 143.9 ps
+     - 246.7 / 177.9 / 139.4 ps
+   * - Mean arrival of ``ring_clk``, SS
+     - 100.6 ps
+     - 123.2 ps
+   * - Placed standard cells
+     - 52,105, 988 of them spares
+     - 52,042, 1,209 of them spares
+   * - Static IR drop, VDD / VSS
+     - 1.13% (7.11 mV) / 0.90% (5.64 mV)
+     - 1.15% (7.22 mV) / 1.47% (9.29 mV)
+   * - Power at SS on the workload
+     - 71.9 mW (51.1 mW in the eight SRAMs, 3.2 mW in the clock)
+     - 72.2 mW (51.1 mW, 3.3 mW)
+
+Hold keeps +11.0 ps at FF in both modes, above the 6 ps kept for flat
+timing at the top. The port budgets count from the mean arrival of ``clk``
+(250.3 ps at SS), which the derivative's views carry. The sections below
+describe level ``bse``; for level ``bse_u60`` read its outline, pins and
+bumps from this section and its figures from the table above. Everything
+else in them holds for both.
+
 
 Release 2.0: a full-layer revision with release 1.3's function
 --------------------------------------------------------------

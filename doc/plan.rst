@@ -954,6 +954,156 @@ The GDS holds only layers of the kit's layer map: placement blockages and
 regions are not streamed, and ``scripts/check_gds_layers.py`` lists the
 layers of each GDS that the flow writes and fails on any outside the map.
 
+Derivative outline
+------------------
+
+Level ``bse_u60`` is the same block on a denser outline, for chips that
+carry many instances. It has level ``bse``'s function, RTL, bench, clocks,
+modes, 833 ps period, port budgets, layers, M7 reservation and limits, and a
+die of 142.776 x 228.420 um (1.6 to 1, 32,612.9 um2, 19.6% less than
+40,574.9 um2). ``flow/die_size.tcl`` gives that outline at 60% starting
+utilization on the base's synthesis netlist (59.96% by its estimate, spares
+not counted). The derivative is laid out from that netlist (39,082 cells), with
+no synthesis of its own, into a layout folder of its own.
+
+Layouts
+~~~~~~~
+
+Each layout has its own folder, flow variables and settings file, and its
+build stamps hold all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Levels
+     - Folder
+     - Flow variables
+     - Settings
+   * - base
+     - ``bse``, ``bse_1250``
+     - ``build/pnr``
+     - level ``bse_1250``'s (800 ps)
+     - ``flow/settings.tcl``
+   * - derivative
+     - ``bse_u60``
+     - ``build/u60/pnr``
+     - level ``bse_u60``'s (833 ps)
+     - ``flow/settings_u60.tcl``
+
+Every flow script reads the settings file named by ``LAYOUT_SETTINGS``,
+which make sets from ``GRADE``. Synthesis always takes the base's
+variables, so both layouts start from one netlist. The floorplan check
+reads the settings file of the layout that it checks: the base is held to
+159.192 x 254.880 um, 48% starting utilization and at most 56% placed, the
+derivative to 142.776 x 228.420 um, 60% and at most 68% placed. Each
+ceiling is eight points over the start, room for the clock tree, hold
+buffers and repair. ``make check-floorplan-swapped`` runs each layout's
+check on the other's settings, and both must fail on the outline. A
+change to a flow script that both layouts share may not change the base:
+``make check-base-2`` compares the base's final DEF and netlist with release
+2.0's MD5 sums (``flow/base-2.md5``).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts place the macros, pins, crossing windows, ring region and spare
+groups by the same rules as on the base, so the topology is unchanged. The
+core is 138.456 x 224.100 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Derivative
+   * - Query stack middle gap
+     - 63.0 um
+     - 36.6 um
+   * - Lane region between the query and estimate SRAMs
+     - 59.1 um
+     - 48.4 um
+   * - Estimate column (centre at 0.65 of the core width)
+     - 94.467 to 111.187 um
+     - 83.796 to 100.516 um
+   * - Channel between the estimate and sorter SRAMs
+     - 29.1 um
+     - 23.4 um
+   * - Sorter SRAMs (east edge)
+     - 140.312 to 157.032 um
+     - 123.896 to 140.616 um
+   * - Crossing windows (x; north and south stack)
+     - 38.556 to 47.410 um; y 193.488 to 218.232 and 36.672 to 61.416 um
+     - 38.556 to 47.410 um; y 166.992 to 191.736 and 36.672 to 61.416 um
+   * - Ring region
+     - 54.918 to 74.898 um
+     - 49.626 to 69.606 um
+   * - Spare groups
+     - 93 (1,209 cells)
+     - 76 (988 cells)
+
+The estimate column stays at 0.65 of the core width. At the first global
+route of the derivative the guides fill 46.8% of the M3 tracks in the lane
+region and 46.4% in the channel east of the estimate SRAMs (base 42.9% and
+43.5%), so neither side of the column asks for the other's width. At SS the
+worst register paths of the final stage run from a lane cluster to the tree
+centre (+40.8 ps), in the lane region, and from E1's read port to the
+softmax (+40.9 ps), in the channel. Both regions are equally tight, and a
+move of the column would narrow one of them. The crossing windows are
+measured again by ``flow/crossings.tcl`` from the SRAMs' read pins;
+inside them the guides fill 64% of M3 and at most 53% of M5 and M7 in the
+north window, against 57% and 45% on the base, and no gcell of M7 in either
+window reaches 90% of its kept tracks (run u60-1).
+
+Pins keep their names, edges, layers and order; ``flow/pins.tcl`` spreads
+them over the derivative's shorter edges from the SRAMs' places, as on the
+base. On the south edge the ring pins follow the pins of five scan chains on
+both outlines (setting ``scan_chains_west_of_ring``). The share of the edge,
+which the script used before, gave five chains on the base and four on the
+derivative, an order that release 2.0's pins do not have. The M7 reservation counts from the die's first track (744 of 2,231
+tracks reserved).
+
+Supply bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump rule is the base's: each rail's bumps stand on a 50 um grid, VSS
+offset from VDD by half a pitch in both directions, a 16 um pad over M9
+straps of its net, and no bump whose pad would leave the block. Across
+142.776 um the pads of six columns fit, alternating VDD and VSS 25 um apart,
+and nine rows fit up 228.420 um. The sorter SRAMs are 16.72 um wide, so one
+rail's column can stand over them. VSS takes it, as on the base, with five
+rows; VDD's east column stands 25 um to the west over the channel between the
+estimate and sorter SRAMs, as the base's stands over its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First bump (um)
+     - Columns x (um)
+     - Rows y (um)
+     - Feed points
+   * - ``VDD``
+     - (8.9, 39.2)
+     - 8.9, 58.9, 108.9
+     - 39.2, 89.2, 139.2, 189.2
+     - 64
+   * - ``VSS``
+     - (33.9, 14.2)
+     - 33.9, 83.9, 133.9
+     - 14.2, 64.2, 114.2, 164.2, 214.2
+     - 100
+
+With the base's origin (17, 15) the derivative keeps 8 of 15 VSS bumps and
+loses the column over the sorter SRAMs. The flow's grid analysis of the
+floorplan (``make GRADE=u60 grid-ir``, SRAMs at 6.4 mW each, cells not yet
+placed) gave 4.65 mV on VDD and 9.51 mV on VSS with the base's origin, and
+8.36 mV and 5.91 mV with the origin above. The origins stand in each layout's
+settings file, and the sign-off's supply points of each layout are written
+from the final stage's feed points (``signoff/bse_supply.toml``,
+``signoff/bse_u60_supply.toml``, ``make supply-points``; ``make
+check-supply-points`` fails when they differ).
+
 Budgets
 -------
 

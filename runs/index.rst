@@ -73,6 +73,10 @@ R-A (2.0)       f4f6633   frozen, equiv,    +22.7 ps    0        +10.4 ps       
                           lvs, drc, timing
 R-B (2.0)       f4f6633   frozen, equiv,    +22.7 ps    0        +10.4 ps         0         0      7,759
                           lvs, drc, timing
+u60-1           f148833   final stage       +40.8 ps    0        +12.1 ps         0         n/a    not read
+(bse_u60)
+signoff-15      f148833   whole sign-off,   +42.8 ps    0        +11.0 ps         0         0      7,750
+(bse_u60)                 SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -87,7 +91,7 @@ Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.r
 (with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``, ``base-1.rst``,
 ``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``, ``release-1.2.rst``, ``eco-cutoff16-1.rst``,
 ``signoff-11.rst``, ``signoff-12.rst``, ``release-1.3.rst``, ``fold-2.0.rst``, ``base-2.rst``, ``signoff-13.rst``,
-``signoff-14.rst``, ``eco-rehearsal-2.rst``, ``release-2.0.rst``.
+``signoff-14.rst``, ``eco-rehearsal-2.rst``, ``release-2.0.rst``, ``u60-1.rst``, ``signoff-15.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
 (800 ps); up to release-1.1 that level had a layout of its own in ``build/1250``. From base-1 on, both levels are signed off on
@@ -98,3 +102,6 @@ their figures stand in ``signoff.csv`` under ``bse_cutoff16`` and ``bse_1250_cut
 the stage's global route of the touched nets, and its WNS and hold the stage's flow timing at SS and FF.
 From base-2 on, the rows are release 2.0: the base built from the folded RTL (release 1.3's function in the source), signed off as
 each level; the rows R-A and R-B (2.0) are the rehearsal patches of eco-rehearsal-2 on that base, at level ``bse_1250``.
+From u60-1 on, the rows marked ``bse_u60`` are release 2.1's derivative: the same synthesis laid out on the 142.776 x 228.420 um
+outline against the 833 ps constraints into ``build/u60/pnr``; ``signoff.csv`` holds signoff-15's figures under ``bse_u60``.
+``place-u60.png`` and ``layout-u60.png`` are the derivative's placement and final DEF (u60-1, signoff-15).
