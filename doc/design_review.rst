@@ -323,3 +323,58 @@ The runs are ``runs/fold-2.0.rst``, ``runs/base-2.rst``,
      - The fold, with FR-1's changes, is the first commit after the lock change and holds nothing else; the flow changes follow it.
      - CI of the fold commit
      - passes: e622285, lock passing in all four sign-off runs of CI
+
+Review of the plan for release 2.1
+----------------------------------
+
+The plan for release 2.1 (a derivative of level ``bse`` on an outline sized
+for 60% starting utilization, level ``bse_u60``, beside release 2.0's two
+levels) was reviewed before the work began, against the requirements, the
+locked limits and the landed Makefile, sign-off configurations, floorplan
+scripts, floorplan check and base-2 records. Its five serious findings were
+taken into the plan, and three wrong figures were corrected (the lane region
+between SRAM edges is 59.1 um on the base and 48.4 um on the derivative, the
+channel between the estimate and sorter SRAMs 29.1 and 23.4 um, the query
+stack's middle gap 63.0 and 36.6 um). The runs are ``runs/u60-1.rst``,
+``runs/signoff-15.rst`` and ``runs/release-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - UR-1
+     - Every level includes one sign-off file whose supply points are the base's. 36 of its 100 VSS points lie off the derivative's die, and the bump rule with the base's origin keeps 8 of 15 VSS bumps and loses the column over S0 and S1.
+     - serious
+     - The supply points move out of ``signoff/bse_shared.toml`` into a file per layout, written from the final stage's feed points and checked against them (``signoff/bse_supply.toml`` for ``bse`` and ``bse_1250``, ``signoff/bse_u60_supply.toml`` for ``bse_u60`` alone). The bump origins stand in each layout's settings file; the derivative's keeps VSS's column over S0 and S1, chosen from the flow's grid analysis of the floorplan and of the routed layout.
+     - ``make GRADE=u60 grid-ir`` (u60-1); the IR check of signoff-15 with the derivative's points
+     - passes: signoff-15 reads VDD 1.13% (64 points) and VSS 0.90% (100 points); the base's levels keep their 100 and 100 points
+   * - UR-2
+     - ``build/pnr`` and ``build/synth`` are built with level ``bse_1250``'s variables and GRADE selects only the sign-off files, so a derivative selected the same way judges the base's DEF or re-floorplans ``build/pnr`` in place, and the base no longer rebuilds to its MD5s.
+     - serious
+     - Each layout has its own folder (``build/pnr``, ``build/u60/pnr``), flow variables and settings file, all in its stamps; every flow script reads the settings named by ``LAYOUT_SETTINGS``; synthesis keeps the base's variables; ``bse_u60``'s files and faults name its folder. ``make check-base-2`` holds the base to release 2.0's MD5s, and ``make release`` runs it before it signs off ``bse`` and ``bse_1250``.
+     - base rebuilds after the derivative's flow changes (u60-1); release-2.1
+     - passes: the base rebuilt twice with final DEF and netlist equal to release 2.0's, and again in release-2.1 before its two sign-offs; the check fails on release 1.2's MD5s
+   * - UR-3
+     - ``make check-floorplan`` reads ``flow/settings.tcl`` for every layout and requires 159.192 x 254.880 um, 48% starting and at most 56% placed; the derivative fails all three.
+     - serious
+     - The check reads the settings file of the layout it checks (``--settings`` is required); the derivative's holds 142.776 x 228.420 um, 60% and at most 68% placed, eight points over the start as on the base. ``make check-floorplan-swapped`` runs each layout's check on the other's settings and passes only when both fail on the outline.
+     - CI (check-floorplan of both layouts, check-floorplan-swapped)
+     - passes: each layout 26 of 26 on its own settings; the base fails the outline and both utilizations on the derivative's, the derivative the outline, 60.27% start and 61.14% placed on the base's
+   * - UR-4
+     - The plan dropped a derivative that misses closure, where the requirements hand it off from its best routed database with the miss listed.
+     - serious
+     - A miss stands in ``signoff/pending`` with its best figure and cause, and the views are handed off marked as not signed off; ``make release`` signs off ``bse`` and ``bse_1250`` whatever the derivative's outcome, and the derivative's sign-off runs after theirs.
+     - release-2.1
+     - not needed: the derivative signed off (signoff-15, and SIGNOFF PASS bse_u60 in release-2.1); the release target keeps the levels independent
+   * - UR-5
+     - ``signoff lock`` fails on a locked file that the project lacks, and a lock failure cannot be made pending, so CI fails until the copy lands.
+     - serious
+     - The first commit of the job (48f6adb) copies the limits file and adds the level's configuration, and nothing else.
+     - CI of that commit
+     - passes: ``signoff lock`` 0 of 41 missing or changed; CI of 48f6adb passed in 9 min 46 s

@@ -91,7 +91,7 @@ Records: ``syn-1.rst``, ``lanes-trial.rst`` (trial-64 and trial-32), ``place-1.r
 (with signoff-6 in ``signoff-6.rst``), ``mutants-2.rst``, ``signoff-7.rst``, ``release-1.0.rst``, ``grade-1.rst``, ``signoff-8.rst``, ``release-1.1.rst``, ``base-1.rst``,
 ``signoff-9.rst``, ``signoff-10.rst``, ``eco-rehearsal-1.rst``, ``release-1.2.rst``, ``eco-cutoff16-1.rst``,
 ``signoff-11.rst``, ``signoff-12.rst``, ``release-1.3.rst``, ``fold-2.0.rst``, ``base-2.rst``, ``signoff-13.rst``,
-``signoff-14.rst``, ``eco-rehearsal-2.rst``, ``release-2.0.rst``, ``u60-1.rst``, ``signoff-15.rst``.
+``signoff-14.rst``, ``eco-rehearsal-2.rst``, ``release-2.0.rst``, ``u60-1.rst``, ``signoff-15.rst``, ``release-2.1.rst``.
 
 Runs up to release-1.0 are of level ``bse`` (833 ps). Rows marked ``bse_1250`` are of the 1.25 GHz grade
 (800 ps); up to release-1.1 that level had a layout of its own in ``build/1250``. From base-1 on, both levels are signed off on

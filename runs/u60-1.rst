@@ -48,16 +48,16 @@ arrangements, each centred on the die, were analysed by ``make GRADE=u60
 grid-ir`` (``flow/grid_ir.tcl``; each SRAM at 3.4 mW of Liberty power plus
 the specification's 3 mW, fed at the bump points):
 
-===========================================  ===============  ==================
-Arrangement (first VDD bump; first VSS bump)  floorplan, SRAMs  final layout, all
-                                             only, VDD / VSS  cells, VDD / VSS
-===========================================  ===============  ==================
-base origins (17, 15); (42, 40)              4.65 / 9.51 mV   -
-VSS east, 5 VSS rows (8.9, 39.2); (33.9, 14.2)  8.36 / 5.91 mV   22.0 / 19.0 mV
-VSS east, 5 VDD rows (8.9, 14.2); (33.9, 39.2)  -                17.6 / 21.7 mV
-VDD east, 5 VSS rows (33.9, 39.2); (8.9, 14.2)  8.62 / 5.03 mV   24.0 / 19.1 mV
-VDD east, 5 VDD rows (33.9, 14.2); (8.9, 39.2)  6.46 / 6.30 mV   21.7 / 22.1 mV
-===========================================  ===============  ==================
+==============================================  ==================  ==================
+Arrangement (first VDD bump; first VSS bump)    floorplan, SRAMs    final layout, all
+                                                only, VDD / VSS     cells, VDD / VSS
+==============================================  ==================  ==================
+base origins (17, 15); (42, 40)                 4.65 / 9.51 mV      -
+VSS east, 5 VSS rows (8.9, 39.2); (33.9, 14.2)  8.36 / 5.91 mV      22.0 / 19.0 mV
+VSS east, 5 VDD rows (8.9, 14.2); (33.9, 39.2)  -                   17.6 / 21.7 mV
+VDD east, 5 VSS rows (33.9, 39.2); (8.9, 14.2)  8.62 / 5.03 mV      24.0 / 19.1 mV
+VDD east, 5 VDD rows (33.9, 14.2); (8.9, 39.2)  6.46 / 6.30 mV      21.7 / 22.1 mV
+==============================================  ==================  ==================
 
 The final-layout column was read on the first layout below, whose cells and
 wires differ little from this one. The flow's analysis draws the cells'
@@ -172,3 +172,15 @@ check-floorplan-swapped``): the base on the derivative's settings fails the
 outline, starting and placed utilization; the derivative on the base's fails
 the outline, the starting utilization (60.27% against 48%) and the placed
 ceiling (61.14% against 56%).
+
+Checks seen failing
+-------------------
+
+* ``make check-base-2`` with release 1.2's MD5 file as ``BASE_MD5``: two
+  mismatches, ``check-base-2: FAIL``, exit 2.
+* ``make check-floorplan-swapped`` with the base's settings given to both
+  layouts (``LAYOUT_SETTINGS_u60=flow/settings.tcl``): ``base on
+  flow/settings.tcl: passed, expected a failure``, exit 2.
+* ``scripts/supply_points.py --check`` of the derivative's feed points
+  against the base's supply file: ``supply_points: FAIL:
+  signoff/bse_supply.toml differs from the flow's feed points``, exit 1.
