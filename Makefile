@@ -191,7 +191,7 @@ check-floorplan-swapped:
 # The project's own checks on the final layout; M7 overflow is checked in both global routes that the flow runs
 own-checks: final
 	$(MAKE) slvt-share scan-flush latency-sim xcheck NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-floorplan check-reserved-tracks check-spares check-gds-layers check-supply-points
+	$(MAKE) check-floorplan check-chains-final check-reserved-tracks check-spares check-gds-layers check-supply-points
 	$(MAKE) m7-overflow
 	python3 scripts/m7_overflow.py --log $(PNR_DIR)/5_groute.log --guide $(PNR_DIR)/5_groute.guide \
 	    --def $(PNR_DIR)/5_groute.def --reserved $(PNR_DIR)/m7_reserved_tracks.txt \
@@ -237,29 +237,62 @@ fold-check:
 	else echo "fold-check: FAIL: $(FOLD_TREES) differ from release 1.3's patched copy"; fi; \
 	exit $$status
 
-# Release 2.1: the base rebuilt and held to release 2.0's final DEF and netlist (flow/base-2.md5), levels bse and
-# bse_1250 signed off on it as releases, then the derivative built and level bse_u60 signed off on it as a
-# release, one whole sign-off at a time, each with its views and own checks. The base's levels are signed off
-# only on a base that equals release 2.0's; the derivative's run does not depend on them. It fails if any step
-# fails. Release 1.3, an ECO on release 1.2's base, is built by commit c81a826; its ECO's targets refuse any
-# other base (flow/eco.mk).
-BASE_MD5 = flow/base-2.md5
+# Release 2.2: base-3 built and held to its recorded final DEF and netlist (flow/base-3.md5), levels bse and
+# bse_1250 signed off on it as releases, and the two ECO rehearsal patches run on it with the metal-only checks;
+# then the derivative u60-2 built and held to its own record (flow/u60-2.md5), and level bse_u60 signed off on
+# it as a release; one whole sign-off at a time, each with its views and own checks. A level is signed off
+# only on the layout that its record names. It fails if any step fails. Releases 2.0 and 2.1 are built by
+# their commits (README, "Releases and the commits that build them"); release 1.3, an ECO on release 1.2's
+# base, by commit c81a826, and its ECO's targets refuse any other base (flow/eco.mk).
+BASE_MD5 = flow/base-3.md5
+U60_MD5 = flow/u60-2.md5
 RELEASE_GRADES = 1250
-.PHONY: release check-base-2
-check-base-2: final
+.PHONY: release check-base-3 check-u60-2 rehearsal
+check-base-3: final
 	sed 's| build/pnr/| $(LAYOUT_DIR_base)/|' $(BASE_MD5) | md5sum -c \
-	    || { echo "check-base-2: FAIL: the base differs from release 2.0's ($(BASE_MD5))"; exit 1; }
-	echo "check-base-2: pass, the base's final DEF and netlist equal release 2.0's"
+	    || { echo "check-base-3: FAIL: the base differs from base-3's record ($(BASE_MD5))"; exit 1; }
+	echo "check-base-3: pass, the base's final DEF and netlist equal base-3's"
+
+check-u60-2:
+	$(MAKE) GRADE=u60 final
+	sed 's| build/u60/pnr/| $(LAYOUT_DIR_u60)/|' $(U60_MD5) | md5sum -c \
+	    || { echo "check-u60-2: FAIL: the derivative differs from u60-2's record ($(U60_MD5))"; exit 1; }
+	echo "check-u60-2: pass, the derivative's final DEF and netlist equal u60-2's"
+
+# The ECO rehearsal on the base: each patch made by the metal-only ECO stage, its own checks, and the frozen,
+# equivalence, LVS, DRC and timing checks of both levels' ECO configurations
+REHEARSAL_PATCHES = eco/ra_thresh_nand.tcl eco/rb_thresh_clone.tcl
+REHEARSAL_CONFIGS = signoff/bse_1250_eco.toml signoff/bse_eco.toml
+rehearsal: check-base-3
+	status=0; \
+	for patch in $(REHEARSAL_PATCHES); do \
+	    name=$$(basename $$patch .tcl); \
+	    $(MAKE) eco ECO=$$patch && $(MAKE) eco-checks ECO=$$patch || { status=1; continue; }; \
+	    for config in $(REHEARSAL_CONFIGS); do \
+	        level=$$(basename $$config .toml); \
+	        log=$(BASE_BUILD)/eco/$$name/signoff-$${level%_eco}.log; \
+	        $(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $$config -D eco=$$name --only frozen,equiv,lvs,drc,timing \
+	            --out $(BASE_BUILD)/eco/$$name/signoff-$${level%_eco} > $$log 2>&1 || status=1; \
+	        verdict=$$(tail -n 1 $$log); echo "rehearsal $$name $${level%_eco}: $$verdict"; \
+	        case "$$verdict" in "SIGNOFF PARTIAL"*failed*|"SIGNOFF PARTIAL"*open*) status=1;; "SIGNOFF PARTIAL"*) ;; *) status=1;; esac; \
+	    done; \
+	done; \
+	exit $$status
 
 release:
 	status=0; \
-	if $(MAKE) check-base-2; then \
+	if $(MAKE) check-base-3; then \
 	    $(MAKE) signoff RELEASE=1 || status=1; \
 	    for grade in $(RELEASE_GRADES); do \
 	        $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
 	    done; \
+	    $(MAKE) rehearsal || status=1; \
 	else \
 	    status=1; \
 	fi; \
-	$(MAKE) GRADE=u60 signoff RELEASE=1 || status=1; \
+	if $(MAKE) check-u60-2; then \
+	    $(MAKE) GRADE=u60 signoff RELEASE=1 || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	exit $$status

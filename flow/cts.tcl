@@ -20,10 +20,10 @@ bar_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Give each SRAM clock pin a buffer of its own
-# Left on the clock net, the SRAMs would get a tree of their own, clocked well before the registers; and
-# the registers next to them sit behind clock gates, so no free leaf of the register tree runs near
-# them afterwards. Each SRAM clock pin is taken off the clock net and driven by a buffer beside the pin,
-# whose input the tree takes as one more sink and balances with the registers.
+# Left on the clock net, the SRAMs would get a tree of their own, clocked well before the registers. Each
+# SRAM clock pin is taken off the clock net and driven by a buffer beside the pin, behind the halo, whose
+# input the tree takes as one more sink. After the trees, flow/sram_clock.tcl takes out what the tree built
+# behind the buffer, so that the pin arrives before the registers that launch into it.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -60,6 +60,21 @@ detailed_placement
 # against the registers.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew -apply_ndr none
+
+# Stitch the scan chains again on the tree
+# Consecutive flops of a chain now share a leaf buffer or clock gate, so that the shift links need no hold
+# cells; see flow/scan_restitch.tcl.
+source flow/scan_restitch.tcl
+
+# Let each SRAM clock buffer drive its pin alone, advance the key clock gates, and bring each SRAM clock pin
+# before the registers that launch into it; see flow/sram_clock.tcl and flow/port_clock.tcl.
+source flow/sram_clock.tcl
+source flow/port_clock.tcl
+collapse_sram_clocks
+estimate_parasitics -placement
+read_constraints_on_wires
+advance_port_gates
+advance_sram_clocks
 
 # Give the trunks a rule of double width and spacing
 # Walk each clock network from its port through tree buffers and clock gates. Trunks are the nets that
@@ -98,28 +113,21 @@ puts "cts: $trunks trunk nets on rule $clock_trunk_rule"
 # Time with the tree
 # The constraints are read again, so that the port budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints_on_wires
 report_corner_slack cts-built
 
 # Repair slew, load and setup
 flow_repair_effort
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_alone $setup_margin
 report_corner_slack cts-setup
 
-# Repair hold at both corners
-# The SRAM inputs keep a margin of their own on top of the general one.
-set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-puts "cts: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
-
-# Cut long wires
-# Hold repair on placement estimates groups loads by delay, not by place: a hold buffer beside two query slots
-# also took the third slot's register 106 um away, and that net's 200 ps slew at SS made the port's timing
-# view differ from the sign-off by more than 2% of the period. Wires longer than the limit get buffers.
-repair_design -max_wire_length $max_wire_length
+# Hold is repaired after detailed routing, not here
+# On placement estimates this stage's hold repair padded ends that the extracted layout did not need: on
+# base-2 it added 2,472 cells, and the routed SRAM inputs kept 33 to 46 ps of hold slack at FF against a
+# margin of 16 ps. Hold is repaired on extracted wires after detailed routing, each buffer beside its load;
+# the setup repair above leaves hold alone (repair_setup_alone, flow/reports.tcl).
 
 # Legalize
 detailed_placement
@@ -128,6 +136,7 @@ global_connect
 
 # Report timing and the tree
 estimate_parasitics -placement
+read_constraints_on_wires
 report_corner_slack cts
 report_clock_skew
 report_clock_latency

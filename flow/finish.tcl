@@ -10,9 +10,10 @@ source flow/bumps.tcl
 source flow/utilization.tcl
 source $::env(PNR_HOOKS)
 
-# Read the routed design, repaired for shift, and the functional constraints
+# Read the routed design, repaired for hold in both modes and recovered for leakage, and the functional
+# constraints
 set ::clock_tree_built 1
-read_db $::env(RESULTS_DIR)/6_hold.odb
+read_db $::env(RESULTS_DIR)/6_leak.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,6 +24,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # again in place.
 # -for_timing hands the extraction to the timer at once (without it the timer sees no wires: LPN-0014).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_on_wires
 report_corner_slack final-routed
 set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
 global_route -start_incremental
@@ -51,6 +53,7 @@ check_antennas
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/7_final.spef
 read_spef $::env(RESULTS_DIR)/7_final.spef
+read_constraints_on_wires
 report_corner_slack final
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
     -digits 1 > $::env(RESULTS_DIR)/7_final_paths.rpt

@@ -8,7 +8,7 @@ PICTURE_WIDTH = 300
 
 FLOORPLAN_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/crossings.tcl \
     flow/spares.tcl flow/pdn.tcl flow/tracks_m7.tcl flow/pins.tcl flow/ring_region.tcl flow/utilization.tcl
-PLACE_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/utilization.tcl
+PLACE_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_procs.tcl flow/scan_stitch.tcl flow/utilization.tcl
 GROUTE_SCRIPTS = $(LAYOUT_SETTINGS) flow/libraries.tcl flow/groute.tcl
 
 .PHONY: die-size floorplan place groute picture sram-hold check-floorplan m7-overflow
@@ -80,7 +80,7 @@ m7-overflow: $(PNR_DIR)/3_groute.odb
 
 # Clock tree, repair after it, global and detailed routing, fill and the hand-off views
 ROUTE_COMMON = $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/corners.tcl flow/reports.tcl $(PNR_HOOKS)
-CTS_SCRIPTS = $(ROUTE_COMMON) flow/cts.tcl flow/utilization.tcl
+CTS_SCRIPTS = $(ROUTE_COMMON) flow/cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl flow/sram_clock.tcl flow/port_clock.tcl flow/utilization.tcl
 
 .PHONY: cts route-global route shift-hold hold-fast final clock-report check-reserved-tracks hand-off route-picture
 
@@ -147,11 +147,29 @@ $(PNR_DIR)/6_hold.odb: $(PNR_DIR)/hold_fast.sha256
 	$(call pnr_stage,flow/hold_fast.tcl,$(PNR_DIR)/6_hold.log)
 	grep -E '^hold-fast' $(PNR_DIR)/6_hold.log
 
+# Leakage recovery: data-path SLVT and LVT cells to the next higher threshold where timing allows, on the
+# routed design; the clock network, clock gates, SRAM clock buffers, port cells and spares are never swapped
+LEAKAGE_SCRIPTS = $(ROUTE_COMMON) flow/leakage.tcl
+.PHONY: leakage leakage-fault
+leakage: $(PNR_DIR)/6_leak.odb
+
+$(PNR_DIR)/leakage.sha256: $(PNR_DIR)/6_hold.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_hold.odb $(FUNC_SDC) $(SHIFT_SDC) $(LEAKAGE_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/6_leak.odb: $(PNR_DIR)/leakage.sha256
+	$(call pnr_stage,flow/leakage.tcl,$(PNR_DIR)/6_leak.log)
+	grep '^leakage:' $(PNR_DIR)/6_leak.log | grep -v '^leakage: kind '
+
+# The stage's guard, seen failing: a clock tree buffer among the candidates must stop it
+leakage-fault: $(PNR_DIR)/6_hold.odb
+	! LEAKAGE_FAULT=clock $(PNR_ENV) $(PNR_TIMEOUT) $(PNR) flow/leakage.tcl > $(PNR_DIR)/6_leak_fault.log 2>&1
+	grep 'refused to swap' $(PNR_DIR)/6_leak_fault.log
+
 # Fill, extraction, final netlist, parasitics, abstract and supply analysis
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF) $(FINAL_SPEF)
 
-$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_hold.odb FORCE
-	$(call stamp,$@,$(PNR_DIR)/6_hold.odb $(FUNC_SDC) $(FINISH_SCRIPTS),$(PNR))
+$(PNR_DIR)/finish.sha256: $(PNR_DIR)/6_leak.odb FORCE
+	$(call stamp,$@,$(PNR_DIR)/6_leak.odb $(FUNC_SDC) $(FINISH_SCRIPTS),$(PNR))
 
 $(PNR_DIR)/7_final.odb: $(PNR_DIR)/finish.sha256
 	$(call pnr_stage,flow/finish.tcl,$(PNR_DIR)/7_final.log)
@@ -237,3 +255,40 @@ supply-points: $(PNR_DIR)/7_final.odb
 
 check-supply-points: $(PNR_DIR)/7_final.odb
 	$(SUPPLY_POINTS) --check
+
+# The chain rules on the final layout, whose chains the tree stage stitched again; make check-floorplan judges
+# the placement's provisional order
+.PHONY: check-chains-final
+check-chains-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) --platform $(PLATFORM_DIR) \
+	    --chains-only
+
+# Measurements of a final layout: hold-repair cells by class, and the clock tree by level, the SRAM clock pins
+# against their launching registers and the port registers against the mean, one session a corner
+MEASURE_DIR = $(PNR_DIR)/measure
+MEASURE_LABEL_base = base-3
+MEASURE_LABEL_u60 = u60-2
+MEASURE_LABEL = $(MEASURE_LABEL_$(LAYOUT))
+.PHONY: hold-classes clock-levels
+hold-classes: $(FINAL_NETLIST) $(FINAL_DEF)
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/hold_classes.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --label $(MEASURE_LABEL) \
+	    --rst $(MEASURE_DIR)/hold_classes.rst
+
+CLOCK_LEVEL_CORNERS = SS TT FF
+clock-levels: $(PNR_DIR)/7_final.odb
+	@mkdir -p $(MEASURE_DIR)/clock
+	for corner in $(CLOCK_LEVEL_CORNERS); do \
+	    REPORT_DB=$(PNR_DIR)/7_final.odb REPORT_CORNER=$$corner CLOCK_LEVELS_DIR=$(MEASURE_DIR)/clock \
+	        $(PNR_ENV) $(PNR_TIMEOUT) $(PNR) flow/clock_levels.tcl > $(MEASURE_DIR)/clock_levels_$$corner.log 2>&1 \
+	        || { tail -n 20 $(MEASURE_DIR)/clock_levels_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_levels.py --data $(MEASURE_DIR)/clock --levels $(MEASURE_DIR)/clock_levels.rst \
+	    --offset $(MEASURE_DIR)/port_offset.rst --label "$(MEASURE_LABEL)" \
+	    --source "$(MEASURE_LABEL): the final database in $(PNR_DIR), extracted wires, one session a corner (flow/clock_levels.tcl)"
+
+# Power of the level's sign-off run by kind of cell, and leakage outside the SRAMs by threshold
+.PHONY: power-kinds
+power-kinds: $(FINAL_NETLIST) $(FINAL_DEF)
+	python3 scripts/power_kinds.py --power $(BUILD)/signoff-full --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	    --config $(SIGNOFF_CONFIG) --label $(LEVEL) --rst $(BUILD)/power_kinds.rst

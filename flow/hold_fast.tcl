@@ -37,6 +37,7 @@ proc report_fast_slack {stage} {
 # -for_timing hands the extraction to the timer at once; without it the timer keeps what it had (no wires
 # in a fresh session, the tool's message LPN-0014), and the first report read hold as if unrouted.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_on_wires 1
 report_fast_slack hold-fast-routed
 set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
 global_route -start_incremental
@@ -52,6 +53,7 @@ detailed_route -output_drc $::env(RESULTS_DIR)/6_hold_drc.rpt -droute_time_limit
 
 # Report
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_on_wires 1
 report_fast_slack hold-fast
 puts "hold-fast: [detailed_route_num_drvs] violations left by the router"
 

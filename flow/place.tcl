@@ -78,6 +78,79 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "place: $held port nets held between port and buffer"
 
+# Give the ring domain's scan enables a branch of their own
+# In the functional mode scan_en counts from the core's mean clock arrival with the core ports' budget, and
+# must reach the ring domain's scan enables within the crossing bound of one core period, which leaves about
+# 130 ps at SS for the scan enable tree. Built for the core's 10,000 pins, the tree reached the ring's flops
+# through seven or eight stages, 150 to 170 ps at SS, the worst setup path of the tree stage in trial runs.
+# The ring domain stands beside the scan_en pin on the south edge, so its flops and clock gates take a buffer
+# of their own on the port buffer's net, placed at their centre. Hold from the ring's own clock, at least
+# 20 ps at SS, stays well inside that.
+set block [ord::get_db_block]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set port_buffer_net ""
+foreach iterm [$scan_en_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set port_buffer_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$port_buffer_net eq ""} {
+    error "scan_en has no port buffer"
+}
+# The timing-driven placement has already buffered scan_en: walk its tree through buffers and inverters and
+# take the ring domain's scan enables wherever they hang, on nets of the port's polarity
+set ring_enables {}
+set sum_x 0
+set sum_y 0
+set tree_cells {}
+set nets [list [list $port_buffer_net 0]]
+while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend tree_cells $inst
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "SE"} continue
+        if {[clock_root [[$inst findITerm CLK] getNet]] ne "ring_clk"} continue
+        if {$inverted} {
+            error "[$inst getName] takes scan_en inverted"
+        }
+        lappend ring_enables $iterm
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+if {[llength $ring_enables] == 0} {
+    error "no scan enable of the ring domain on scan_en"
+}
+set ring_enable_net [odb::dbNet_create $block scan_en_ring]
+set ring_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_en_ring_buffer]
+[$ring_enable_buffer findITerm A] connect $port_buffer_net
+[$ring_enable_buffer findITerm Y] connect $ring_enable_net
+foreach iterm $ring_enables {
+    $iterm disconnect
+    $iterm connect $ring_enable_net
+}
+# Tree cells left without a load go
+set removed 0
+foreach inst [lreverse $tree_cells] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr removed
+}
+$ring_enable_buffer setLocation [expr {$sum_x / [llength $ring_enables]}] [expr {$sum_y / [llength $ring_enables]}]
+$ring_enable_buffer setPlacementStatus PLACED
+puts "place: scan_en reaches [llength $ring_enables] scan enables of the ring domain through [$ring_enable_buffer getName]; $removed cells of its tree left without load removed"
+
 # Repair slew, load and fanout
 # scan_en reaches every scan flop and clock gate, so this step builds its buffer tree.
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ bar_cells
 # Refuse to route a design far from timing
 # Detailed routing takes most of an hour here; a setup miss beyond the limit is mended at placement first.
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_corner_slack droute-start
 set setup_slack [worst_slack -max -scene SS]
 if {$setup_slack < -$route_setup_limit} {

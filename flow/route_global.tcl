@@ -35,15 +35,16 @@ puts "groute: M7 has $m7_tracks tracks, $m7_blocked blocked, [expr {$m7_tracks -
 global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $::env(RESULTS_DIR)/5_groute_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_corner_slack groute-first
 
 # Repair on the global routes
-# Repairs move and add cells; the routes of the nets they touch are updated at the end of the session.
+# Repairs move and add cells; the routes of the nets they touch are updated at the end of the session. Hold
+# is repaired on extracted wires after detailed routing (flow/route_detail.tcl), where its estimates hold.
 global_route -start_incremental
 flow_repair_effort
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup_alone $setup_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $::env(RESULTS_DIR)/5_groute_congestion.rpt
@@ -55,6 +56,7 @@ check_antennas
 
 # Report
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_corner_slack groute
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
     -digits 1 > $::env(RESULTS_DIR)/5_groute_paths.rpt

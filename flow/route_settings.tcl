@@ -15,14 +15,21 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 30
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+# Each SRAM clock pin (25 fF) has a BUFx12 of its own beside it (flow/sram_clock.tcl). Where the pin arrives
+# later than 5 ps before the earliest register that launches into the SRAM, the buffer is hung higher up the
+# tree, on a BUFx8 or BUFx12, as long as the SRAM's inputs keep 40 ps of setup slack at SS.
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_guard 5
+set sram_clock_setup_floor 40
+set sram_clock_taps {^BUFx(8|12)_}
 set clock_trunk_rule clock_trunk
 
 # Margins
-# Hold keeps 6 ps in hand, since the block's hold reads a few ps worse in a parent's flat timing. The SRAM
-# inputs keep 10 ps more: their hold is a typical-only view, derated by 10%.
+# Setup repairs aim at 5 ps. Hold keeps 6 ps in hand, since the block's hold reads a few ps worse in a parent's
+# flat timing, and 1 ps more, by which the sign-off read hold at FF below the flow on base-2 (10.4 against
+# 10.6 ps). The SRAM inputs keep 10 ps more: their hold is a typical-only view, derated by 10%.
 set setup_margin 5
-set hold_margin 6
+set hold_margin 7
 set sram_hold_margin 10
 
 # Global route
@@ -39,5 +46,10 @@ set route_time_limit 4200
 set route_end_iteration 64
 set route_repair_time_limit 1200
 
-# Longest unbuffered wire that the clock tree stage leaves after its hold repair, in um
-set max_wire_length 60
+# Earlier clock for the key_data capture registers (flow/port_clock.tcl): their mean arrival at SS comes this
+# many ps before the mean of all registers, none of them more than the reach limit before it (the sign-off
+# allows 40 ps at 800 ps, and the other port registers already spread 15.9 ps before the mean at SS on
+# base-2); the key gates may take these sizes, of the wrapper's RVT or of LVT
+set port_clock_offset 24
+set port_clock_reach_limit 34
+set port_clock_gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}

@@ -40,6 +40,7 @@ proc report_mode_slack {stage} {
 # -for_timing hands the extraction to the timer at once; without it the timer keeps what it had (no wires
 # in a fresh session, the tool's message LPN-0014), and the first report read hold as if unrouted.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_on_wires 1
 report_mode_slack shift-routed
 global_route -start_incremental
 set before [llength [[ord::get_db_block] getInsts]]
@@ -51,6 +52,7 @@ detailed_route -output_drc $::env(RESULTS_DIR)/6_shift_drc.rpt -droute_time_limi
 
 # Report
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints_on_wires 1
 report_mode_slack shift
 puts "shift: [detailed_route_num_drvs] violations left by the router"
 

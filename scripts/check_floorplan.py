@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--reserved", help="reserved M7 tracks written by the flow")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--chains-only", action="store_true",
+                        help="judge the chain rules alone, as on the final layout after the tree stage's stitching")
     args = parser.parse_args()
     checks = Checks()
 
@@ -192,6 +194,9 @@ def main():
     parts = components(design)
     ports = pins(design)
     connections = nets(design)
+    if args.chains_only:
+        check_chains(checks, settings, parts, ports, connections, directions)
+        return finish(checks)
 
     # Check the outline
     x0, y0, x1, y1 = design["die"]
@@ -353,6 +358,14 @@ def main():
                   "%d supply shapes within %.3f um of a reserved track centre%s" % (
                       len(clashes), um(keep), (", first at (%.3f, %.3f)" % clashes[0]) if clashes else ""))
 
+    check_chains(checks, settings, parts, ports, connections, directions)
+    return finish(checks)
+
+
+def check_chains(checks, settings, parts, ports, connections, directions):
+    """The chain rules: every scan flop on one of the chains, the core chains equal in length within one
+    flop and no longer than the settings allow, one clock domain per chain, no synchronizer flop at a
+    chain's end, and SE from scan_en through buffers and inverter pairs."""
     # Trace the nets around each scan flop
     pin_net = {}
     net_loads = {}
@@ -427,7 +440,7 @@ def main():
     lengths = [len(chains["scan_in[%d]" % index]) for index in range(int(settings["core_chains"]))]
     limit = int(settings["max_chain_length"])
     ok = not faults and sorted(members) == sorted(flops) and max(lengths) <= limit
-    ok = ok and max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths))
+    ok = ok and max(lengths) - min(lengths) <= 1
     checks.result("scan chains", ok, "%d core chains of %d to %d flops (at most %d), ring chain %d, %d of %d scan "
                   "flops stitched%s" % (len(lengths), min(lengths), max(lengths), limit, len(chains["scan_ring_in"]),
                                         len(set(members)), len(flops), (", " + faults[0]) if faults else ""))
@@ -437,7 +450,7 @@ def main():
         roots = {clock_root(pin_net.get((flop, "CLK"))) for flop in chain}
         if roots != {wanted}:
             domain_faults.append("%s clocked by %s" % (entry, " ".join(sorted(str(root) for root in roots))))
-        if chain and re.search(r"_sync\.stage1", chain[-1]):
+        if chain and re.search(r"_sync\.stage[12]", chain[-1]):
             domain_faults.append("%s ends on %s" % (entry, chain[-1]))
     checks.result("scan domains and ends", not domain_faults, "%d faults%s" % (
         len(domain_faults), (", first: " + domain_faults[0]) if domain_faults else ""))
@@ -455,7 +468,6 @@ def main():
     checks.result("scan enable", not enable_faults and len(tree) > 0,
                   "%d scan flops whose SE is not scan_en through buffers and inverter pairs, %d cells drive SE pins" % (
                       len(enable_faults), len(tree)))
-    return finish(checks)
 
 
 def finish(checks):
