@@ -42,11 +42,15 @@ proc chain_head_net {port} {
     error "scan input $port passes too many buffers"
 }
 
-# The input pin that takes a chain's last flop to the scan output port: back from the port through buffers
-# and inverters, to the first cell after the last flop
+# The input pin that takes a chain's last flop to the scan output port
+# The walk goes back from the port through the buffers and inverters that serve the port alone. Placement's
+# repair may have put the last flop's output behind a buffer or inverter that also drives logic; that cell
+# stays where it is, and the pin moved is the input of the first cell on the way that serves the port alone,
+# so that no functional net changes.
 proc chain_tail_pin {port} {
     global block
     set net [[$block findBTerm $port] getNet]
+    set tail ""
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -58,18 +62,24 @@ proc chain_tail_pin {port} {
             error "scan output $port has no driver"
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            error "scan output $port is driven by [[$inst getMaster] getName] [$inst getName]"
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            break
         }
-        set input [$inst findITerm A]
-        foreach iterm [[$input getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                return $input
-            }
+        if {![regexp {^(BUF|INV)} $master]} {
+            error "scan output $port is driven by $master [$inst getName]"
         }
-        set net [$input getNet]
+        # This cell serves the port alone if its output net has no other load
+        if {[llength [$net getITerms]] != ($tail eq "" ? 1 : 2) || [llength [$net getBTerms]] != ($tail eq "" ? 1 : 0)} {
+            break
+        }
+        set tail [$inst findITerm A]
+        set net [$tail getNet]
     }
-    error "scan output $port passes too many buffers"
+    if {$tail eq ""} {
+        error "scan output $port is driven by a cell that also drives logic"
+    }
+    return $tail
 }
 
 # Group the flops of one domain by the cell that drives their clock pin
