@@ -461,7 +461,12 @@ def compare(checks, corner, pins, top, latencies, signoff):
 
     # Compare the clock insertion with the sign-off's register arrivals
     # The view's range runs from its earliest to its latest clock pin; the sign-off gives each register's arrival
-    # midway between early and late, and their mean, which the port budgets count from.
+    # midway between early and late, and their mean, which the port budgets count from. The view's pins include
+    # the SRAM clock pins, which the tree stage brings before the registers that launch into them (18.8 to 50.9 ps
+    # before the earliest at SS on base-3), while the sign-off's list holds registers only; so the view's earliest
+    # pin may stand below the registers' earliest, and the range must hold every register and end within the
+    # tolerance of the latest one. The middle of the range against the mean is reported; on base-3 it read
+    # -18.1 ps at SS, off by the SRAM pins (signoff-16's views).
     for clock in CLOCKS:
         span = latencies.get(clock)
         sinks = signoff["sinks"][clock]
@@ -472,11 +477,12 @@ def compare(checks, corner, pins, top, latencies, signoff):
             continue
         middle = (span[0] + span[1]) / 2
         inside = span[0] - TOLERANCE_PS <= min(sinks) and max(sinks) <= span[1] + TOLERANCE_PS
-        checks.result("%s %s insertion" % (corner, clock), inside and abs(middle - mean) <= TOLERANCE_PS,
+        late = abs(span[1] - max(sinks)) <= TOLERANCE_PS
+        checks.result("%s %s insertion" % (corner, clock), inside and late,
                       "the view gives %.1f to %.1f ps, middle %.1f; the sign-off's %d registers arrive at %.1f to "
-                      "%.1f ps, mean %.1f; middle less mean %+.1f ps, tolerance %.1f ps" % (
-                          span[0], span[1], middle, len(sinks), min(sinks), max(sinks), mean, middle - mean,
-                          TOLERANCE_PS))
+                      "%.1f ps, mean %.1f; latest less latest %+.1f ps, middle less mean %+.1f ps, tolerance "
+                      "%.1f ps" % (span[0], span[1], middle, len(sinks), min(sinks), max(sinks), mean,
+                                   span[1] - max(sinks), middle - mean, TOLERANCE_PS))
 
 
 def main():
