@@ -19,6 +19,42 @@ on the same layout, whose own figures are in section "Speed grade 1.25 GHz
 smaller outline, in section "Release 2.1: the derivative outline (level
 ``bse_u60``)".
 
+Release 2.2 (not yet released): base-3 and u60-2
+------------------------------------------------
+
+Release 2.2 lays out both outlines again from the same synthesis netlist,
+with fewer cells of hold repair and less leakage; function, ports, port
+behaviour, clocks, modes, port budgets and constraints do not change. Until
+its release run passes, the released views are release 2.1's.
+
+What stays the same for you:
+
+* outlines, pin names, edges, layers, positions and shapes, and blockages:
+  ``make compare-abstract`` against release 2.1's abstracts passes on both
+  outlines (743 pins each);
+* the M7 reservation (829 of 2,487 tracks on the base, 744 of 2,231 on the
+  derivative), the supply points and bump rule, the 2% IR limit;
+* the port budgets, which count from the mean arrival of ``clk`` at the
+  registers.
+
+What differs for you:
+
+* Clock arrivals inside the block. The 640 registers that capture
+  ``key_data`` are clocked earlier, 11.6 to 24.3 ps before the mean at SS on
+  base-3 (within the sign-off's 5% of the period), and every SRAM clock pin
+  arrives before the registers that launch into it. The mean arrival of
+  ``clk`` at level ``bse``'s sign-off is 249.7 ps at SS, 180.7 ps at TT and
+  142.2 ps at FF on base-3 (release 2.1: 246.7, 177.9 and 139.4 ps); balance
+  your tree to it, as before.
+* The timing views' clock insertion range now begins at the SRAM clock
+  pins: at SS the view gives 195.4 to 267.8 ps for ``clk`` on base-3, its
+  latest end 9.3 ps after the latest register; its middle no longer stands
+  at the registers' mean.
+* New netlists, parasitics, GDS and timing views for all three levels; take
+  each level's own files. The final netlist of base-3 has 46,650 standard
+  cells (release 2.1: 52,042), 0.10% of them SLVT (8.32%); the scan chains
+  keep their count and ports, and their order inside changed.
+
 Release 2.1: the derivative outline (level ``bse_u60``)
 --------------------------------------------------------
 

@@ -2,19 +2,19 @@ name,figure,value
 bse,bench_cycles_per_estimate,16
 bse,bench_row_latency_cycles,7327
 bse,bench_row_period_cycles,16384
-bse,cell_area_um2,7758.82
+bse,cell_area_um2,7360.51
 bse,core_area_um2,38804.7
 bse,die_area_um2,40574.9
 bse,excepted_endpoints,30455
 bse,exceptions,14
-bse,hold_slack_ns,0.010438
+bse,hold_slack_ns,0.012635
 bse,max_delays_ns,0.833
 bse,period_ns,0.833
-bse,power_mw,72.2119
-bse,setup_slack_ns,0.055708
+bse,power_mw,71.2253
+bse,setup_slack_ns,0.037333
 bse,synth_cells,39082
 bse,timed_endpoints,63662
-bse,wire_length_um,437788
+bse,wire_length_um,428822
 bse_1250,bench_cycles_per_estimate,16
 bse_1250,bench_row_latency_cycles,7327
 bse_1250,bench_row_period_cycles,16384
