@@ -18,19 +18,19 @@ bse,wire_length_um,428822
 bse_1250,bench_cycles_per_estimate,16
 bse_1250,bench_row_latency_cycles,7327
 bse_1250,bench_row_period_cycles,16384
-bse_1250,cell_area_um2,7758.82
+bse_1250,cell_area_um2,7360.51
 bse_1250,core_area_um2,38804.7
 bse_1250,die_area_um2,40574.9
 bse_1250,excepted_endpoints,30455
 bse_1250,exceptions,14
-bse_1250,hold_slack_ns,0.010438
+bse_1250,hold_slack_ns,0.012635
 bse_1250,max_delays_ns,0.8
 bse_1250,period_ns,0.8
-bse_1250,power_mw,75.132
-bse_1250,setup_slack_ns,0.022708
+bse_1250,power_mw,74.1197
+bse_1250,setup_slack_ns,0.015581
 bse_1250,synth_cells,39082
 bse_1250,timed_endpoints,63662
-bse_1250,wire_length_um,437788
+bse_1250,wire_length_um,428822
 bse_1250_cutoff16,bench_cycles_per_estimate,16
 bse_1250_cutoff16,bench_row_latency_cycles,7327
 bse_1250_cutoff16,bench_row_period_cycles,16384
