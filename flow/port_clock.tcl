@@ -22,7 +22,7 @@
 # SRAM inputs. The handshake registers (key_ready, qry_ready, idx_valid, the index skid and the index gate)
 # are behind no moved gate and keep the mean arrival.
 #
-# The helpers clock_arrival, input_driver, ungated_tree_buffers and inst_centre are flow/sram_clock.tcl's.
+# The procedures clock_arrival, input_driver, ungated_tree_buffers and inst_centre are flow/sram_clock.tcl's.
 
 # Registers behind a clock gate, through buffers
 proc gated_registers {gate} {
