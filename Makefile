@@ -73,11 +73,13 @@ BENCH_TIMESCALE = $(call design,["bench"]["timescale"])
 BENCH_DEFINES = $(addprefix +define+,$(call design,["bench"]["defines"]))
 
 # Record the hash of a stage's inputs and command; the file changes only when they do
-# Stages depend on these files, so they redo on a change of content and never on dates alone.
+# Stages depend on these files, so they redo on a change of content and never on dates alone. Each make writes
+# its own temporary file and renames it in one step, so that two makes that read the same stamp side by side
+# (the release run's layouts and its rehearsal patches) never remove each other's file.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' '$(3) $(FLOW_VARS)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ printf '%s\n' '$(3) $(FLOW_VARS)'; cat $(2); } | sha256sum | cut -d' ' -f1 > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 # Layouts that the flow leaves, unless its make include names others
@@ -199,11 +201,11 @@ own-checks: final
 	$(MAKE) clock-report CLOCK_STAGE=4_cts
 
 # Whole sign-off, outside CI, then the view checks and the own checks, which run even when the sign-off fails
-# Four jobs keep the whole run within the machine's memory. The view files are built first, since the release
+# Eight jobs: signoff-18 at four jobs used at most 8.9 GB of the machine's 47 GB and left eleven cores idle. The view files are built first, since the release
 # faults damage a copy of the abstract; the view checks compare the timing views with this sign-off run.
 # RELEASE=1 runs the sign-off as a release (its release faults, and its figures held to runs/signoff.csv);
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-SIGNOFF_FULL_THREADS = 4
+SIGNOFF_FULL_THREADS = 8
 RELEASE =
 RECORD =
 SIGNOFF_OPTIONS = $(if $(RELEASE),--release) $(if $(RECORD),--record)
@@ -237,10 +239,10 @@ fold-check:
 	else echo "fold-check: FAIL: $(FOLD_TREES) differ from release 1.3's patched copy"; fi; \
 	exit $$status
 
-# Release 2.2: base-3 built and held to its recorded final DEF and netlist (flow/base-3.md5), levels bse and
-# bse_1250 signed off on it as releases, and the two ECO rehearsal patches run on it with the metal-only checks;
-# then the derivative u60-2 built and held to its own record (flow/u60-2.md5), and level bse_u60 signed off on
-# it as a release; one whole sign-off at a time, each with its views and own checks. A level is signed off
+# Release 2.2: base-3 and the derivative u60-2 built and held to their recorded final DEFs and netlists
+# (flow/base-3.md5, flow/u60-2.md5); levels bse and bse_1250 signed off on base-3 and level bse_u60 on u60-2 as
+# releases, one whole sign-off at a time, each with its views and own checks; the two ECO rehearsal patches run
+# on base-3 with the metal-only checks. A level is signed off
 # only on the layout that its record names. It fails if any step fails. Releases 2.0 and 2.1 are built by
 # their commits (README, "Releases and the commits that build them"); release 1.3, an ECO on release 1.2's
 # base, by commit c81a826, and its ECO's targets refuse any other base (flow/eco.mk).
@@ -259,19 +261,33 @@ check-u60-2:
 	    || { echo "check-u60-2: FAIL: the derivative differs from u60-2's record ($(U60_MD5))"; exit 1; }
 	echo "check-u60-2: pass, the derivative's final DEF and netlist equal u60-2's"
 
-# The ECO rehearsal on the base: each patch made by the metal-only ECO stage, its own checks, and the frozen,
-# equivalence, LVS, DRC and timing checks of both levels' ECO configurations
+# The ECO rehearsal on the base: each patch made by the metal-only ECO stage with its own checks
+# (rehearsal-patches), then the frozen, equivalence, LVS, DRC and timing checks of both levels' ECO
+# configurations on each patch (rehearsal-signoffs), one sign-off run at a time
 REHEARSAL_PATCHES = eco/ra_thresh_nand.tcl eco/rb_thresh_clone.tcl
 REHEARSAL_CONFIGS = signoff/bse_1250_eco.toml signoff/bse_eco.toml
+REHEARSAL_SIGNOFF_THREADS = 4
+.PHONY: rehearsal-patches rehearsal-signoffs
 rehearsal: check-base-3
+	$(MAKE) rehearsal-patches
+	$(MAKE) rehearsal-signoffs
+
+rehearsal-patches: check-base-3
+	status=0; \
+	for patch in $(REHEARSAL_PATCHES); do \
+	    $(MAKE) eco ECO=$$patch && $(MAKE) eco-checks ECO=$$patch || status=1; \
+	done; \
+	exit $$status
+
+rehearsal-signoffs:
 	status=0; \
 	for patch in $(REHEARSAL_PATCHES); do \
 	    name=$$(basename $$patch .tcl); \
-	    $(MAKE) eco ECO=$$patch && $(MAKE) eco-checks ECO=$$patch || { status=1; continue; }; \
+	    test -f $(BASE_BUILD)/eco/$$name/bse_eco.def || { echo "rehearsal $$name: no patched layout"; status=1; continue; }; \
 	    for config in $(REHEARSAL_CONFIGS); do \
 	        level=$$(basename $$config .toml); \
 	        log=$(BASE_BUILD)/eco/$$name/signoff-$${level%_eco}.log; \
-	        $(SIGNOFF) run -j $(SIGNOFF_FULL_THREADS) $$config -D eco=$$name --only frozen,equiv,lvs,drc,timing \
+	        $(SIGNOFF) run -j $(REHEARSAL_SIGNOFF_THREADS) $$config -D eco=$$name --only frozen,equiv,lvs,drc,timing \
 	            --out $(BASE_BUILD)/eco/$$name/signoff-$${level%_eco} > $$log 2>&1 || status=1; \
 	        verdict=$$(tail -n 1 $$log); echo "rehearsal $$name $${level%_eco}: $$verdict"; \
 	        case "$$verdict" in "SIGNOFF PARTIAL"*failed*|"SIGNOFF PARTIAL"*open*) status=1;; "SIGNOFF PARTIAL"*) ;; *) status=1;; esac; \
@@ -279,20 +295,38 @@ rehearsal: check-base-3
 	done; \
 	exit $$status
 
+# The release run. Synthesis first; then the two layouts side by side, each flow at its own pinned thread
+# count and in its own folder, each held to its record. Then the three levels' whole sign-offs, one after the
+# other, and beside them the rehearsal: its patches (the ECO stage writes only build/eco) and then its
+# sign-off runs, each with --only and a folder of its own, one at a time. The logs of the layouts and of the
+# rehearsal are release-base.log, release-u60.log and eco/rehearsal.log in the base's build folder.
 release:
+	$(MAKE) synth
+	mkdir -p $(BASE_BUILD)/eco
 	status=0; \
-	if $(MAKE) check-base-3; then \
+	$(MAKE) check-base-3 > $(BASE_BUILD)/release-base.log 2>&1 & base_job=$$!; \
+	$(MAKE) check-u60-2 > $(BASE_BUILD)/release-u60.log 2>&1 & u60_job=$$!; \
+	wait $$base_job; base_status=$$?; \
+	wait $$u60_job; u60_status=$$?; \
+	grep -E '^(check-base-3|check-u60-2|build/.*: (OK|FAILED))' $(BASE_BUILD)/release-base.log $(BASE_BUILD)/release-u60.log; \
+	rehearsal_job=; \
+	if test $$base_status = 0; then \
+	    { $(MAKE) rehearsal-patches && $(MAKE) rehearsal-signoffs; } > $(BASE_BUILD)/eco/rehearsal.log 2>&1 & rehearsal_job=$$!; \
 	    $(MAKE) signoff RELEASE=1 || status=1; \
 	    for grade in $(RELEASE_GRADES); do \
 	        $(MAKE) GRADE=$$grade signoff RELEASE=1 || status=1; \
 	    done; \
-	    $(MAKE) rehearsal || status=1; \
 	else \
-	    status=1; \
+	    echo "release: base-3 failed, see $(BASE_BUILD)/release-base.log"; tail -n 30 $(BASE_BUILD)/release-base.log; status=1; \
 	fi; \
-	if $(MAKE) check-u60-2; then \
+	if test $$u60_status = 0; then \
 	    $(MAKE) GRADE=u60 signoff RELEASE=1 || status=1; \
 	else \
-	    status=1; \
+	    echo "release: u60-2 failed, see $(BASE_BUILD)/release-u60.log"; tail -n 30 $(BASE_BUILD)/release-u60.log; status=1; \
 	fi; \
+	if test -n "$$rehearsal_job"; then \
+	    wait $$rehearsal_job || status=1; \
+	    grep -E '^(eco: |eco-checks|rehearsal )' $(BASE_BUILD)/eco/rehearsal.log | tail -n 60; \
+	fi; \
+	echo "release: exit $$status"; \
 	exit $$status

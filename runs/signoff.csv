@@ -66,16 +66,16 @@ bse_cutoff16,wire_length_um,425743
 bse_u60,bench_cycles_per_estimate,16
 bse_u60,bench_row_latency_cycles,7327
 bse_u60,bench_row_period_cycles,16384
-bse_u60,cell_area_um2,7749.55
+bse_u60,cell_area_um2,7217.93
 bse_u60,core_area_um2,31028
 bse_u60,die_area_um2,32612.9
 bse_u60,excepted_endpoints,30404
 bse_u60,exceptions,14
-bse_u60,hold_slack_ns,0.010996
+bse_u60,hold_slack_ns,0.012856
 bse_u60,max_delays_ns,0.833
 bse_u60,period_ns,0.833
-bse_u60,power_mw,71.8789
-bse_u60,setup_slack_ns,0.042755
+bse_u60,power_mw,70.8059
+bse_u60,setup_slack_ns,0.006433
 bse_u60,synth_cells,39082
 bse_u60,timed_endpoints,63594
-bse_u60,wire_length_um,422996
+bse_u60,wire_length_um,400808
