@@ -239,27 +239,27 @@ fold-check:
 	else echo "fold-check: FAIL: $(FOLD_TREES) differ from release 1.3's patched copy"; fi; \
 	exit $$status
 
-# Release 2.2: base-3 and the derivative u60-2 built and held to their recorded final DEFs and netlists
-# (flow/base-3.md5, flow/u60-2.md5); levels bse and bse_1250 signed off on base-3 and level bse_u60 on u60-2 as
+# Release 2.2: base-3 and the derivative u60-3 built and held to their recorded final DEFs and netlists
+# (flow/base-3.md5, flow/u60-3.md5); levels bse and bse_1250 signed off on base-3 and level bse_u60 on u60-3 as
 # releases, one whole sign-off at a time, each with its views and own checks; the two ECO rehearsal patches run
 # on base-3 with the metal-only checks. A level is signed off
 # only on the layout that its record names. It fails if any step fails. Releases 2.0 and 2.1 are built by
 # their commits (README, "Releases and the commits that build them"); release 1.3, an ECO on release 1.2's
 # base, by commit c81a826, and its ECO's targets refuse any other base (flow/eco.mk).
 BASE_MD5 = flow/base-3.md5
-U60_MD5 = flow/u60-2.md5
+U60_MD5 = flow/u60-3.md5
 RELEASE_GRADES = 1250
-.PHONY: release check-base-3 check-u60-2 rehearsal
+.PHONY: release check-base-3 check-u60-3 rehearsal
 check-base-3: final
 	sed 's| build/pnr/| $(LAYOUT_DIR_base)/|' $(BASE_MD5) | md5sum -c \
 	    || { echo "check-base-3: FAIL: the base differs from base-3's record ($(BASE_MD5))"; exit 1; }
 	echo "check-base-3: pass, the base's final DEF and netlist equal base-3's"
 
-check-u60-2:
+check-u60-3:
 	$(MAKE) GRADE=u60 final
 	sed 's| build/u60/pnr/| $(LAYOUT_DIR_u60)/|' $(U60_MD5) | md5sum -c \
-	    || { echo "check-u60-2: FAIL: the derivative differs from u60-2's record ($(U60_MD5))"; exit 1; }
-	echo "check-u60-2: pass, the derivative's final DEF and netlist equal u60-2's"
+	    || { echo "check-u60-3: FAIL: the derivative differs from u60-3's record ($(U60_MD5))"; exit 1; }
+	echo "check-u60-3: pass, the derivative's final DEF and netlist equal u60-3's"
 
 # The ECO rehearsal on the base: each patch made by the metal-only ECO stage with its own checks
 # (rehearsal-patches), then the frozen, equivalence, LVS, DRC and timing checks of both levels' ECO
@@ -305,10 +305,10 @@ release:
 	mkdir -p $(BASE_BUILD)/eco
 	status=0; \
 	$(MAKE) check-base-3 > $(BASE_BUILD)/release-base.log 2>&1 & base_job=$$!; \
-	$(MAKE) check-u60-2 > $(BASE_BUILD)/release-u60.log 2>&1 & u60_job=$$!; \
+	$(MAKE) check-u60-3 > $(BASE_BUILD)/release-u60.log 2>&1 & u60_job=$$!; \
 	wait $$base_job; base_status=$$?; \
 	wait $$u60_job; u60_status=$$?; \
-	grep -E '^(check-base-3|check-u60-2|build/.*: (OK|FAILED))' $(BASE_BUILD)/release-base.log $(BASE_BUILD)/release-u60.log; \
+	grep -E '^(check-base-3|check-u60-3|build/.*: (OK|FAILED))' $(BASE_BUILD)/release-base.log $(BASE_BUILD)/release-u60.log; \
 	rehearsal_job=; \
 	if test $$base_status = 0; then \
 	    { $(MAKE) rehearsal-patches && $(MAKE) rehearsal-signoffs; } > $(BASE_BUILD)/eco/rehearsal.log 2>&1 & rehearsal_job=$$!; \
@@ -322,7 +322,7 @@ release:
 	if test $$u60_status = 0; then \
 	    $(MAKE) GRADE=u60 signoff RELEASE=1 || status=1; \
 	else \
-	    echo "release: u60-2 failed, see $(BASE_BUILD)/release-u60.log"; tail -n 30 $(BASE_BUILD)/release-u60.log; status=1; \
+	    echo "release: u60-3 failed, see $(BASE_BUILD)/release-u60.log"; tail -n 30 $(BASE_BUILD)/release-u60.log; status=1; \
 	fi; \
 	if test -n "$$rehearsal_job"; then \
 	    wait $$rehearsal_job || status=1; \

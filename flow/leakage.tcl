@@ -16,6 +16,16 @@ if {![info exists leakage_setup_floor]} {
     set leakage_setup_floor 20
 }
 
+# Setup margin in ps on the paths into SRAM inputs, on top of the floor
+# The sign-off's extraction reads some long nets into SRAM pins slower than this stage's: on u60-2 the sorter
+# SRAM s0's wd_in[1] read +6.4 ps at the sign-off (signoff-18) and +31.0 ps here, 24.8 ps apart, while register
+# paths read 6.3 ps better at the sign-off at the median of the 3,110 endpoints within 80 ps. The paths into
+# SRAM pins end on long wires, often behind weak drivers, and a swap on them costs the most delay for the
+# least leakage. A layout's settings may set the margin; base-3 was built without one (0).
+if {![info exists leakage_sram_setup_margin]} {
+    set leakage_sram_setup_margin 0
+}
+
 # Read the routed design with both modes at both corners
 set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/6_hold.odb
@@ -41,7 +51,11 @@ read_constraints_on_wires 1
 foreach mode {shift func} {
     set_mode $mode
     set_path_margin -hold -to [sram_input_pins] $sram_hold_margin
+    if {$leakage_sram_setup_margin > 0} {
+        set_path_margin -setup -to [sram_input_pins] $leakage_sram_setup_margin
+    }
 }
+puts [format "leakage: setup floor %d ps, SRAM input setup margin %d ps" $leakage_setup_floor $leakage_sram_setup_margin]
 
 # Report setup and hold of both modes at both corners
 proc report_mode_slack {stage} {

@@ -109,3 +109,8 @@ set spare_bar 25.0
 set spare_search 12.0
 set spare_sample_rows 4
 set spare_sample_step 1.0
+
+# Leakage recovery
+# The paths into SRAM inputs keep 25 ps of setup above the stage's floor: the sign-off's extraction read the
+# sorter SRAM s0's wd_in[1] 24.8 ps slower than the flow's on u60-2 (flow/leakage.tcl).
+set leakage_sram_setup_margin 25
