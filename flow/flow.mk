@@ -267,7 +267,7 @@ check-chains-final: $(FINAL_DEF)
 # against their launching registers and the port registers against the mean, one session a corner
 MEASURE_DIR = $(PNR_DIR)/measure
 MEASURE_LABEL_base = base-3
-MEASURE_LABEL_u60 = u60-2
+MEASURE_LABEL_u60 = u60-3
 MEASURE_LABEL = $(MEASURE_LABEL_$(LAYOUT))
 .PHONY: hold-classes clock-levels
 hold-classes: $(FINAL_NETLIST) $(FINAL_DEF)
