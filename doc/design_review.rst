@@ -383,7 +383,7 @@ Review of the plan for release 2.2
 ----------------------------------
 
 The plan for release 2.2 (hold, buffer and leakage recovery on a new base,
-base-3, and a rebuilt derivative, u60-2, all three levels signed off) was
+base-3, and a rebuilt derivative, all three levels signed off) was
 reviewed before the work began, against the requirements, the locked limits,
 the sign-off's documentation and the landed flow scripts, constraints, port
 registers and run records. Its five serious findings were taken into the
@@ -391,8 +391,11 @@ plan, and four wrong statements were corrected (18 core scan chains and a
 ring chain, 19 in all; not every input path has about 400 ps of slack at SS;
 the output registers do not all keep their arrival; the class split of
 base-2's hold chains left 620 chains out). The runs are ``runs/base-3.rst``
-(both layouts), ``runs/signoff-16.rst`` and ``runs/signoff-17.rst`` (the derivative's sign-off has not run) and the
-tables in ``runs/measure-2.2/``.
+(base-3 and the derivative's first rebuild, u60-2), ``runs/u60-3.rst`` (the
+derivative of the release), ``runs/signoff-16.rst`` to
+``runs/signoff-18.rst``, the release run ``runs/release-2.2.rst`` and the
+tables in ``runs/measure-2.2/``. u60-3 differs from u60-2 only in the
+leakage stage's swaps; its tree, scan chains and hold cells are u60-2's.
 
 .. list-table::
    :header-rows: 1
@@ -408,30 +411,30 @@ tables in ``runs/measure-2.2/``.
      - The handshake capture registers are the port output registers: an early clock on them moves the outputs' launch and the ``idx_ready`` path to the index gate's enable.
      - serious
      - Only the key_data capture registers get an earlier clock: the eight key clock gates, which clock them alone, lose the buffer behind them and are sized up (``flow/port_clock.tcl``). The ready, valid and skid registers and the index gate are behind no moved gate; the qry_data capture registers stay too, since they launch the query SRAMs' write data.
-     - base-3, u60-2 (``port_clock:`` lines of the tree stage); the port paths of signoff-16 and signoff-17
+     - base-3, u60-2 and u60-3 (``port_clock:`` lines of the tree stage); the port paths of signoff-16 to signoff-18 and of the release run
      - passes: handshake registers -4.3 to +5.9 ps from the mean at SS on base-3 (``runs/measure-2.2/clock_levels_base-3.rst``)
    * - RR-2
      - An early port clock is bounded by the sign-off's port-skew limit at every corner (40 ps at 800 ps), and a tree offset grows from FF to SS.
      - serious
      - The offset was derived per corner from base-2's port hold paths before it was built (``runs/measure-2.2/port_offset_base-2.rst``: 13.5 ps at FF fits for every register, 24.1 ps at SS); the tree stage keeps the moved registers' mean nearest 24 ps before the mean at SS and none more than 34 ps before it. No constraint and no offset entry changed.
-     - base-3's and u60-2's clock levels at SS, TT and FF; the clocks check of signoff-16 and signoff-17
-     - passes: largest deviation at SS -24.3 ps on base-3, -26.0 ps on u60-2 (flow's extraction)
+     - base-3's and u60-2's clock levels at SS, TT and FF; the clocks check of signoff-16 to signoff-18 and of the release run
+     - passes: largest deviation at SS -24.3 ps on base-3, -26.0 ps on u60-2 (flow's extraction); at the release run's sign-off 24.7 ps on base-3 and 26.0 ps on u60-3, limit 41.7 ps
    * - RR-3
      - Re-stitched chains were judged by no chain rule, and a re-stitch after the tree stage keeps its hold cells.
      - serious
      - The chains are stitched again inside the tree stage, after the tree and before any repair (``flow/scan_restitch.tcl``); the chain rules also judge the final DEF (``make check-chains-final``, in the own checks; one flop of length difference at most); CI's placement check judges the provisional order.
-     - the own checks of signoff-16 and signoff-17; the fault of ``tests/faults/sync_flop_at_chain_end.py``
+     - the own checks of signoff-16 to signoff-18 and of the release run; the fault of ``tests/faults/sync_flop_at_chain_end.py``
      - passes: 18 core chains of 552 to 553 flops, ring chain 103, on both final layouts; fails on a chain that ends on a synchronizer flop
    * - RR-4
      - The derivative's bar rested on base-2's causes; removing the scan-link and port classes alone would leave about 3,900 cells against 3,520.
      - serious
      - u60-1's cells were classified by the same script first (SRAM inputs 3,292, scan links 1,647, port-fed 1,629, other 457); the SRAM clock pin's arrival is fixed on both layouts (``flow/sram_clock.tcl``); the SRAM margin stays 10 ps.
-     - ``runs/measure-2.2/hold_classes_u60-1.rst``, ``hold_classes_u60-2.rst``
-     - passes: u60-2 has 1,410 hold cells, 304 of them at SRAM inputs
+     - ``runs/measure-2.2/hold_classes_u60-1.rst``, ``hold_classes_u60-2.rst``, ``hold_classes_u60-3.rst``
+     - passes: u60-2 and u60-3 have 1,410 hold cells, 304 of them at SRAM inputs
    * - RR-5
      - The leakage swap would have taken the clock network; swapping tree buffers after the last hold repair moves hold at FF, the port skew and the mean.
      - serious
      - ``flow/leakage.tcl`` keeps the clock network, clock gates, SRAM clock buffers, held port buffers, registers, spares and dont_touch cells, and stops with an error if a swap would name one (``make leakage-fault``); both modes are timed at SS and FF after the swap, and the final stage times the layout again.
-     - base-3, u60-2 (``leakage:`` lines); signoff-16 and signoff-17
-     - passes: 5,132 cells swapped on base-3 and 3,351 on u60-2, none of the kept kinds
+     - base-3, u60-2, u60-3 (``leakage:`` lines); signoff-16 to signoff-18 and the release run
+     - passes: 5,132 cells swapped on base-3, 3,351 on u60-2 and 3,346 on u60-3, none of the kept kinds
 

@@ -2,8 +2,8 @@ Morehead-BSE block selector: integration
 ========================================
 
 The block selector ``bse`` is one flat, hardened ASAP7 block of 159.192 um by
-254.880 um, an outline frozen with the RTL. It holds 52,042 placed standard
-cells (release 2.0, signoff-14) and eight SRAM macros. It runs on the core clock ``clk``
+254.880 um, an outline frozen with the RTL. It holds 46,650 placed standard
+cells (release 2.2, base-3; release 2.0 and 2.1: 52,042) and eight SRAM macros. It runs on the core clock ``clk``
 (833 ps) and on the settings ring clock ``ring_clk`` (10 ns, asynchronous
 to ``clk``). The chip carries sixteen copies, one beside each attention
 engine. The tensor engine abuts the block's west edge, the gather engine
@@ -19,13 +19,14 @@ on the same layout, whose own figures are in section "Speed grade 1.25 GHz
 smaller outline, in section "Release 2.1: the derivative outline (level
 ``bse_u60``)".
 
-Release 2.2 (not yet released): base-3 and u60-2
-------------------------------------------------
+Release 2.2: base-3 and u60-3
+-----------------------------
 
-Release 2.2 lays out both outlines again from the same synthesis netlist,
-with fewer cells of hold repair and less leakage; function, ports, port
-behaviour, clocks, modes, port budgets and constraints do not change. Until
-its release run passes, the released views are release 2.1's.
+Release 2.2 (commit 1754e8f, release run release-2.2) lays out both
+outlines again from the same synthesis netlist, with fewer cells of hold
+repair and less leakage: base-3 for levels ``bse`` and ``bse_1250``, u60-3
+for level ``bse_u60``. Function, ports, port behaviour, clocks, modes, port
+budgets and constraints do not change.
 
 What stays the same for you:
 
@@ -44,16 +45,62 @@ What differs for you:
   base-3 (within the sign-off's 5% of the period), and every SRAM clock pin
   arrives before the registers that launch into it. The mean arrival of
   ``clk`` at level ``bse``'s sign-off is 249.7 ps at SS, 180.7 ps at TT and
-  142.2 ps at FF on base-3 (release 2.1: 246.7, 177.9 and 139.4 ps); balance
-  your tree to it, as before.
+  142.2 ps at FF on base-3 (release 2.1: 246.7, 177.9 and 139.4 ps), and at
+  level ``bse_u60`` 241.2, 174.2 and 137.0 ps on u60-3 (release 2.1: 250.3,
+  182.0 and 143.9 ps at SS, TT and FF); balance your tree to it, as before.
 * The timing views' clock insertion range now begins at the SRAM clock
   pins: at SS the view gives 195.4 to 267.8 ps for ``clk`` on base-3, its
-  latest end 9.3 ps after the latest register; its middle no longer stands
-  at the registers' mean.
+  latest end 9.3 ps after the latest register, and 183.5 to 263.4 ps on
+  u60-3, 11.1 ps after; its middle no longer stands at the registers' mean.
 * New netlists, parasitics, GDS and timing views for all three levels; take
   each level's own files. The final netlist of base-3 has 46,650 standard
-  cells (release 2.1: 52,042), 0.10% of them SLVT (8.32%); the scan chains
-  keep their count and ports, and their order inside changed.
+  cells (release 2.1: 52,042), 0.10% of them SLVT (8.32%), and that of
+  u60-3 45,012 (52,105), 0.08% SLVT (5.00%); the scan chains keep their
+  count and ports, and their order inside changed.
+
+.. list-table:: Figures of release 2.2 (release run release-2.2)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``bse``, 833 ps (base-3)
+     - ``bse_1250``, 800 ps (base-3)
+     - ``bse_u60``, 833 ps (u60-3)
+   * - Worst setup, functional, SS / TT / FF
+     - +37.3 / +158.3 / +220.6 ps
+     - +15.6 / +142.3 / +204.6 ps
+     - +17.8 / +157.7 / +227.6 ps
+   * - Worst hold, both modes, SS / TT / FF
+     - +32.0 / +23.1 / +12.6 ps
+     - +32.0 / +23.1 / +12.6 ps
+     - +36.9 / +23.0 / +12.9 ps
+   * - Worst setup, shift, SS / TT / FF
+     - +123.3 / +228.9 / +284.6 ps
+     - +103.3 / +208.9 / +264.6 ps
+     - +119.9 / +227.1 / +285.9 ps
+   * - Mean register arrival of ``clk``, SS / TT / FF
+     - 249.7 / 180.7 / 142.2 ps
+     - the same layout
+     - 241.2 / 174.2 / 137.0 ps
+   * - Port skew, SS / TT / FF
+     - 24.7 / 16.5 / 13.3 ps (limit 41.7 ps)
+     - 24.7 / 16.5 / 13.3 ps (limit 40.0 ps)
+     - 26.0 / 19.1 / 15.9 ps (limit 41.7 ps)
+   * - Placed standard cells
+     - 46,650, 1,209 of them spares
+     - the same layout
+     - 45,012, 988 of them spares
+   * - Static IR drop, VDD / VSS
+     - 1.14% (7.21 mV) / 1.47% (9.26 mV)
+     - 1.19% (7.50 mV) / 1.53% (9.64 mV)
+     - 1.13% (7.10 mV) / 0.90% (5.68 mV)
+   * - Power at SS on the workload
+     - 71.2 mW (51.1 mW in the SRAMs; 3.4 mW in the clock)
+     - 74.1 mW (53.2 mW in the SRAMs; 3.5 mW in the clock)
+     - 70.8 mW (51.1 mW in the SRAMs; 3.2 mW in the clock)
+
+Hold inside the block keeps +12.6 ps (base-3) and +12.9 ps (u60-3) at FF in
+both modes, above the 6 ps kept for flat timing at the top.
 
 Release 2.1: the derivative outline (level ``bse_u60``)
 --------------------------------------------------------

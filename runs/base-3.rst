@@ -1,6 +1,10 @@
 base-3 and u60-2: the layouts of release 2.2
 =============================================
 
+Base-3 is the release's base. u60-2 signed off at +6.4 ps of setup at SS
+(signoff-18), under the release's +15 ps bar, and the release carries u60-3
+in its place, which differs only in the leakage stage (``runs/u60-3.rst``).
+
 Run
 ---
 

@@ -77,6 +77,28 @@ u60-1           f148833   final stage       +40.8 ps    0        +12.1 ps       
 (bse_u60)
 signoff-15      f148833   whole sign-off,   +42.8 ps    0        +11.0 ps         0         0      7,750
 (bse_u60)                 SIGNOFF PASS
+base-3          9cdca13   final (flow)      +18.2 ps    0        +12.8 ps         0         n/a    7,360.5
+(release 2.2)             timing
+signoff-16      9cdca13   whole sign-off    +37.3 ps    0        +12.6 ps         0         0      7,360
+(bse)                     SIGNOFF PASS
+signoff-17      6506e20   whole sign-off    +15.6 ps    0        +12.6 ps         0         0      7,360
+(bse_1250)                SIGNOFF PASS
+u60-2           9cdca13   final (flow)      +20.1 ps    0        +13.0 ps         0         n/a    7,217.9
+(bse_u60)                 timing
+signoff-18      f1ba0cb   whole sign-off    +6.4 ps     0        +12.9 ps         0         0      7,218
+(bse_u60)                 SIGNOFF PASS
+u60-3           1754e8f   sign-off timing   +17.8 ps    0        +12.9 ps         0         n/a    7,217.9
+(bse_u60)                 (``--only``)
+release-2.2     1754e8f   release sign-off  +37.3 ps    0        +12.6 ps         0         0      7,360
+(bse)                     SIGNOFF PASS
+release-2.2     1754e8f   release sign-off  +15.6 ps    0        +12.6 ps         0         0      7,360
+(bse_1250)                SIGNOFF PASS
+release-2.2     1754e8f   release sign-off  +17.8 ps    0        +12.9 ps         0         0      7,218
+(bse_u60)                 SIGNOFF PASS
+R-A (2.2)       1754e8f   frozen, equiv,    +15.6 ps    0        +12.6 ps         0         0      7,360
+                          lvs, drc, timing
+R-B (2.2)       1754e8f   frozen, equiv,    +15.6 ps    0        +12.6 ps         0         0      7,360
+                          lvs, drc, timing
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -105,3 +127,10 @@ each level; the rows R-A and R-B (2.0) are the rehearsal patches of eco-rehearsa
 From u60-1 on, the rows marked ``bse_u60`` are release 2.1's derivative: the same synthesis laid out on the 142.776 x 228.420 um
 outline against the 833 ps constraints into ``build/u60/pnr``; ``signoff.csv`` holds signoff-15's figures under ``bse_u60``.
 ``place-u60.png`` and ``layout-u60.png`` are the derivative's placement and final DEF (u60-1, signoff-15).
+From base-3 on, the rows are release 2.2: base-3 (built at 800 ps) for levels ``bse`` and ``bse_1250``, and the derivative
+rebuilt as u60-2 and then u60-3, which differs from u60-2 in the leakage stage only. ``signoff.csv`` holds signoff-16's figures
+under ``bse``, signoff-17's under ``bse_1250`` and signoff-18's (u60-2) under ``bse_u60``; the release run held u60-3 within 2% of
+them. The rows R-A and R-B (2.2) are the rehearsal patches of eco-rehearsal-3 on base-3, at level ``bse_1250``. ``layout-2.2.png``
+is base-3's final DEF and ``layout-u60-2.png`` that of u60-2 and u60-3 (one placement). Records of release 2.2: ``base-3.rst``
+(base-3 and u60-2), ``signoff-16.rst``, ``signoff-17.rst``, ``signoff-18.rst``, ``u60-3.rst``, ``release-2.2.rst``,
+``eco-rehearsal-3.rst``, and the measurement tables in ``measure-2.2/``.
