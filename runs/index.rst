@@ -99,6 +99,8 @@ R-A (2.2)       1754e8f   frozen, equiv,    +15.6 ps    0        +12.6 ps       
                           lvs, drc, timing
 R-B (2.2)       1754e8f   frozen, equiv,    +15.6 ps    0        +12.6 ps         0         0      7,360
                           lvs, drc, timing
+signoff-19      a4c9a93   whole sign-off    +17.8 ps    0        +12.9 ps         0         0      7,218
+(bse_u60)                 SIGNOFF PASS
 ==============  ========  ================  ==========  =======  ===============  ========  =====  ===========
 
 ``layout.png`` is the final DEF of signoff-6 (the layout of signoff-7) drawn by ``scripts/layout_picture.py`` at 300 px
@@ -129,8 +131,8 @@ outline against the 833 ps constraints into ``build/u60/pnr``; ``signoff.csv`` h
 ``place-u60.png`` and ``layout-u60.png`` are the derivative's placement and final DEF (u60-1, signoff-15).
 From base-3 on, the rows are release 2.2: base-3 (built at 800 ps) for levels ``bse`` and ``bse_1250``, and the derivative
 rebuilt as u60-2 and then u60-3, which differs from u60-2 in the leakage stage only. ``signoff.csv`` holds signoff-16's figures
-under ``bse``, signoff-17's under ``bse_1250`` and signoff-18's (u60-2) under ``bse_u60``; the release run held u60-3 within 2% of
-them. The rows R-A and R-B (2.2) are the rehearsal patches of eco-rehearsal-3 on base-3, at level ``bse_1250``. ``layout-2.2.png``
+under ``bse``, signoff-17's under ``bse_1250`` and, from signoff-19 on, u60-3's under ``bse_u60`` (signoff-18's, on u60-2, before;
+the release run held u60-3 within 2% of those). The rows R-A and R-B (2.2) are the rehearsal patches of eco-rehearsal-3 on base-3, at level ``bse_1250``. ``layout-2.2.png``
 is base-3's final DEF and ``layout-u60-2.png`` that of u60-2 and u60-3 (one placement). Records of release 2.2: ``base-3.rst``
 (base-3 and u60-2), ``signoff-16.rst``, ``signoff-17.rst``, ``signoff-18.rst``, ``u60-3.rst``, ``release-2.2.rst``,
-``eco-rehearsal-3.rst``, and the measurement tables in ``measure-2.2/``.
+``eco-rehearsal-3.rst``, ``signoff-19.rst``, and the measurement tables in ``measure-2.2/``.

@@ -71,9 +71,10 @@ supply point check and the M7 overflow check of both global routes (0 and
 
 The figures of levels ``bse`` and ``bse_1250`` equal those of signoff-16 and
 signoff-17, whose rows ``runs/signoff.csv`` holds. Level ``bse_u60``'s rows
-are signoff-18's, on u60-2; the record check held u60-3's figures within 2%
-of them (setup +17.8 against +6.4 ps, 11.4 ps apart, against 16.7 ps
-allowed; the others within 0.1%). The equivalence check proved 9,999 and
+were signoff-18's, on u60-2, when this run was made; the record check held
+u60-3's figures within 2% of them (setup +17.8 against +6.4 ps, 11.4 ps
+apart, against 16.7 ps allowed; the others within 0.1%). signoff-19 then
+recorded u60-3's own figures, equal to this run's. The equivalence check proved 9,999 and
 10,001 registers' next states and all 52 outputs; mutants 28 of 30 (control
 19 of 20) and coverage 677 of 677 lines and 356 of 356 branches at each
 level.

@@ -115,4 +115,5 @@ ring chain 103); reserved tracks 3 of 3; spares 1,209 of 46,650 cells
 GDS 44 layers, all in the kit's map; supply points equal to the final
 stage's; M7 overflow 0 in the first global route and 0 after the tree. The
 first global route has two overflows (M4 1, M6 1), the route after the tree
-none.
+one (M2 1), by the congestion table of ``5_groute.log``; an earlier version
+of this record said none there.

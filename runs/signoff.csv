@@ -74,8 +74,8 @@ bse_u60,exceptions,14
 bse_u60,hold_slack_ns,0.012856
 bse_u60,max_delays_ns,0.833
 bse_u60,period_ns,0.833
-bse_u60,power_mw,70.8059
-bse_u60,setup_slack_ns,0.006433
+bse_u60,power_mw,70.806
+bse_u60,setup_slack_ns,0.017763
 bse_u60,synth_cells,39082
 bse_u60,timed_endpoints,63594
 bse_u60,wire_length_um,400808
