@@ -31,7 +31,7 @@ Design review of the plan
      - serious
      - ``out_shift`` is latched at the row's first key beat, and a row tag follows every beat through the shift stage, the estimate address and the running maximum.
      - bench run ``back_to_back`` (rows of 40 to 72 blocks at full key rate, shift and ``row_len`` changed every row, the last block the row maximum) and case ``short_rows``
-     - passes; the next row's first beat is taken at t0+2, not t0+1, because ``key_ready`` drops for one cycle at each row boundary
+     - passes
    * - DR-2
      - A row of 1,024 blocks is selected with the settings of the short row after it, or two short rows finish during its sort and overwrite its row maximum.
      - serious
@@ -122,13 +122,13 @@ Second review of the plan
    * - 2-4
      - With no bound from ``ring_update`` to the landing of the settings, you cannot tell which row first uses a new ``row_len``, and a wrong guess misaligns every later row.
      - serious
-     - Fixed. The landing is bounded by 10 ``ring_clk`` periods plus 8 ``clk`` cycles after the update edge, and you withhold the next row's first key beat until then.
+     - Fixed. The landing is bounded by 10 ``ring_clk`` periods plus 8 ``clk`` cycles after the update edge, unless a ring reset comes before the update's transfer has started, and you withhold the next row's first key beat until then.
      - every bench run that changes settings waits the landing bound before the next row's first key beat; bench run ``ring_reset`` writes a second value while a transfer is pending
      - passes
    * - 2-5
      - Bits shifted into the ring in the first edges after a ring reset are silently lost.
      - serious
-     - Fixed. The 4th ``ring_clk`` edge after ``ring_rst_n`` rises is the first permitted ring edge, and ``ring_shift`` and ``ring_update`` stay 0 before it.
+     - Fixed. The 4th ``ring_clk`` edge after ``ring_rst_n`` rises is the first permitted ring edge, and ``ring_shift`` and ``ring_update`` stay 0 from the rise of ``ring_rst_n`` until it.
      - bench run ``ring_reset``: a word shifted from the 4th edge after a ring reset reaches the core whole
      - passes
 

@@ -708,7 +708,8 @@ Resets
 Both resets are active low, asynchronous at the port, and may be asserted at
 any time and released in any order. Each enters a two-flop synchronizer in
 its own clock domain, so your top needs no synchronizer of its own. Both
-clocks must run during a reset.
+clocks must run during a reset. Outside a reset either clock may stop; the
+landing bound of new settings then counts from the restart.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +722,7 @@ clocks must run during a reset.
      - both clocks running
    * - ``ring_rst_n``
      - 4 ``ring_clk`` periods (40 ns)
-     - ``ring_shift`` and ``ring_update`` held at 0 until the 4th ``ring_clk`` rising edge after ``ring_rst_n`` rises
+     - ``ring_shift`` and ``ring_update`` any value while ``ring_rst_n`` is low (a shift or update at the first two ``ring_clk`` rising edges after it falls, three with a late resolution, may still be taken, and an update taken there may be sent to the core); held at 0 from the rise of ``ring_rst_n`` until the 4th ``ring_clk`` rising edge after it
 
 The constraints bound each reset within one core period (833 ps, of which
 333 ps are taken as lying outside the block) to its synchronizers and check
@@ -1169,8 +1170,8 @@ index selected, 16 cycles per estimate and 16,384 cycles from a full row's
 first key beat to the next row's. ``make latency-sim`` on the final netlist
 of signoff-7, without cell delays, wrote every estimate 8 cycles after its
 last key beat and sent a row's last index at most 7,486 cycles after its last
-estimate (seven rows). While ``idx_ready`` is 0 the selection waits, and
-nothing is lost.
+estimate (seven rows). While ``idx_ready`` is 0 the selection waits once two
+index beats wait at the port, and nothing is lost.
 
 
 What is signed off

@@ -170,22 +170,28 @@ A pause on ``key_valid`` or ``qry_valid`` only delays the block. There is no
 time-out.
 
 At LANES = 64 the block accepts one key beat every cycle within a row, so an
-estimate takes 16 cycles. At LANES = 32 it accepts one key beat every second
-cycle. Once a row has started, ``key_ready`` is 0 only on the cycles that the
-lane count makes idle, until the row's last key beat has been accepted.
-Between rows ``key_ready`` stays 0 until the next row can start (see "Row
-protocol").
+estimate takes 16 cycles. At LANES = 32 ``key_ready`` is 0 in the cycle
+after each accepted key beat, whether or not the sender paused before it, so
+an estimate takes at least 32 cycles. Once a row has started, ``key_ready``
+is 0 only in those cycles at LANES = 32 and never at LANES = 64, until the
+row's last key beat has been accepted. Between rows ``key_ready`` stays 0
+until the next row can start (see "Row protocol").
 
-``qry_ready`` is 0 while both query pairs are full. The pair of the active
-row stays full until the row's last key beat has been read.
+``qry_ready`` is 0 while both query pairs hold a summary and 1 otherwise,
+except during a core reset and the 6 edges after it. A pair holds a summary
+from the edge that accepts its 64th beat to the edge that accepts the last
+key beat of its row, so ``qry_ready`` is 1 from the edge that accepts the
+last key beat of the row that frees a pair.
 
-``idx_ready`` at 0 holds the threshold unit, and with it the selection. The
-rows that follow are still scored while an estimate buffer is free. Row ``n``
-frees its estimate buffer once the softmax unit has read it, so while the
-indices of row ``n`` are held, the block accepts the key beats of at most
-rows ``n+1`` and ``n+2``. ``key_ready`` then stays 0 at the start of row
-``n+3`` until row ``n`` has been emitted and row ``n+1`` has been read.
-Nothing is lost or reordered while a port is held.
+``idx_ready`` at 0 holds the threshold unit, and with it the selection, once
+two index beats wait at the port (the offered beat and one behind it). A row
+has been emitted once its last index is among them. The rows that follow are
+still scored while an estimate buffer is free. Row ``n`` frees its estimate
+buffer once the softmax unit has read it, so while row ``n`` waits in the
+threshold unit, the block accepts the key beats of at most rows ``n+1`` and
+``n+2``. ``key_ready`` then stays 0 at the start of row ``n+3`` until row
+``n`` has been emitted and row ``n+1`` has been read. Nothing is lost or
+reordered while a port is held.
 
 
 Row protocol
@@ -201,16 +207,21 @@ so you can send the summary of the next row while the current row is scored.
 A row starts when its first key beat is accepted. ``key_ready`` rises for
 that beat only when all of these hold:
 
-* the query summary of the row is complete in its pair,
+* the query summary of the row is complete in its pair (from the edge after
+  its 64th beat),
 * the estimate buffer of the row (row number modulo 2) is free,
 * the core's working settings are loaded.
 
-These are checked for the next row at the current row's last key beat, so
-when they already hold then, ``key_ready`` stays 1 and the next row's first
-beat is accepted in the cycle after the last beat of the row before. At
+These are checked for the next row with the state before the edge that
+accepts the current row's last key beat (at LANES = 32, the state before the
+edge after it). When they already hold then, the next row's first beat is
+accepted in the cycle after the last beat of the row before at LANES = 64
+(``key_ready`` stays 1), and two cycles after it at LANES = 32. When the
+conditions come to hold later, ``key_ready`` rises at the next edge. At
 LANES = 64, rows sent back to back at full rate then have no idle cycle
 between them, and a full row takes 16,384 cycles from its first key beat to
-the first key beat of the next.
+the first key beat of the next. At LANES = 32 a full row takes 32,768
+cycles.
 
 The row uses the working settings present before the edge that accepts its
 first key beat (``row_len``, ``threshold``, ``out_shift``), and keeps them
@@ -242,7 +253,7 @@ The ring holds a 31-bit shift register ``sr`` and a register ``latest``. At a
   ``latest`` takes the value before the shift.
 
 ``ring_out`` is ``sr[0]`` and changes only after an edge with
-``ring_shift`` = 1.
+``ring_shift`` = 1, or in a ring reset.
 
 To load a word, drive ``ring_in`` with bit 0 of the word at the first shifting
 edge, bit 1 at the second and so on to bit 30 at the 31st. The word is then
@@ -263,7 +274,8 @@ after it.
 
 The new settings are in the core's working registers at most 10 ``ring_clk``
 periods plus 8 ``clk`` cycles (106.7 ns) after the ``ring_clk`` edge that
-samples ``ring_update``. This bound includes a transfer that was pending at the
+samples ``ring_update``, unless a ring reset comes before the update's
+transfer has started. This bound includes a transfer that was pending at the
 update. A row whose first key beat is accepted after that time uses the new
 word. A row that starts earlier may use the old or the new word.
 
@@ -298,7 +310,7 @@ register, memory or handshake.
    * - A transfer lands at the edge that accepts a row's first key beat
      - The row takes the settings from before that edge. The new settings apply from the next row.
    * - ``ring_update`` while a transfer is pending
-     - ``latest`` takes the word. The pending transfer completes with the word it holds, and a second transfer then carries the latest word.
+     - ``latest`` takes the word. The pending transfer completes with the word it holds, and a second transfer then carries the latest word, unless a ring reset comes before that transfer starts.
    * - ``ring_update`` at the edge where a transfer starts
      - The transfer carries the previous ``latest``. The update is sent in the next transfer.
    * - ``ring_shift`` and ``ring_update`` at one edge
@@ -322,6 +334,10 @@ Both resets are asynchronous at the port and active low. Each enters a
 two-flop synchronizer in its own clock domain, and every register behind it
 resets synchronously. Clock gates are enabled while their domain's reset is
 asserted, so gated registers reset too. Both clocks must run during a reset.
+Outside a reset either clock may stop. The other domain then waits without a
+time-out, also with a row, a summary, an offered index beat or a transfer in
+progress, and nothing is lost. A word updated before or during the stop lands
+within the landing bound ("Transfer to the core") counted from the restart.
 
 .. list-table::
    :header-rows: 1
@@ -357,32 +373,40 @@ first four edges are discarded with the rest of the core state.
 After ``rst_n`` rises, ``qry_ready`` rises within 6 ``clk`` edges. The ring
 sees that the core is not loaded and sends ``latest``. ``key_ready`` rises once
 the word has landed, about 4 ``ring_clk`` periods and 6 ``clk`` cycles after
-``rst_n`` rises, and never later than the landing bound above. The first row
-after the reset is therefore row 0 and runs on ``latest``, which is the last
-word updated into the ring, or the reset word after a ring reset.
+``rst_n`` rises, and never later than 10 ``ring_clk`` periods plus 8 ``clk``
+cycles after ``rst_n`` rises. The first row after the reset is therefore
+row 0 and runs on ``latest``, which is the last word updated into the ring,
+or the reset word after a ring reset.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_rst_n`` returns ``sr`` and ``latest`` to the reset word
-(0x03999800) and clears the update flag. ``ring_out`` is 0 during the reset.
-A ring reset alone sends nothing to the core: the core keeps its working
-settings and its rows go on. A transfer pending at the reset completes.
+(0x03999800) and clears the update flag, so an update whose transfer has not
+started is lost. ``ring_out`` is 0 from the 4th ``ring_clk`` edge after
+``ring_rst_n`` falls until the first shift after the reset. A ring reset
+alone sends nothing to the core: the core keeps its working settings and its
+rows go on. A transfer pending at the reset completes.
 
-``ring_shift`` and ``ring_update`` are ignored while the ring reset is
-applied. They must be 0 until the 4th ``ring_clk`` edge after ``ring_rst_n``
-rises. That edge is the first at which they are sampled, and a bit shifted
-at that edge is kept. If they are 1 earlier, a shift or update at one of the
-three edges before it may be lost or taken.
+While ``ring_rst_n`` is low, ``ring_shift`` and ``ring_update`` may have any
+value. A shift or update at the first two ``ring_clk`` edges after
+``ring_rst_n`` falls (three with a late resolution) may still be taken, and
+an update taken there may be sent to the core. From the rise of
+``ring_rst_n`` they must be 0 until the 4th ``ring_clk`` edge after it. That
+edge is the first at which they are sampled, and a bit shifted at that edge
+is kept. If they are 1 earlier, a shift or update at one of the three edges
+before it may be lost or taken.
 
 Both resets
 ~~~~~~~~~~~
 
 The resets may be applied and released in any order and at any time relative
 to each other. The core waits with ``key_ready`` at 0 until both domains run
-and a word has landed. After both resets the word is the reset word, unless
-you update the ring once the ring reset has ended. In that case the new word
-follows as a second transfer, within the landing bound from your update.
+and a word has landed, at most 10 ``ring_clk`` periods plus 8 ``clk`` cycles
+after the later of the two rises. After both resets the word is the reset
+word, unless you update the ring once the ring reset has ended. In that case
+the new word follows as a second transfer, within the landing bound from your
+update.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

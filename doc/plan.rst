@@ -405,7 +405,8 @@ softmax unit has read all its words. The scorer then owns it again.
 
 Three rows can be live at once: row ``n`` in the sorter and threshold unit,
 row ``n+1`` finished in the other buffer, and row ``n+2`` being scored into
-the buffer that row ``n`` has just freed. Row ``n+2`` rewrites the descriptor
+the buffer that row ``n`` has just freed. Up to two earlier rows may still
+have index beats waiting at the port. Row ``n+2`` rewrites the descriptor
 of that buffer with its last estimate while row ``n`` may still be sorted. For
 this reason the selection copies ``row_max``, ``row_len``, ``threshold`` and
 ``row_seq`` into registers of its own when it starts a row, and uses only that
